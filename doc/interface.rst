@@ -1,0 +1,203 @@
+======================================
+Ceroxylon-EC interface specification
+======================================
+
+This page gives what is seen at the ports and registers of ``ceroxylon``,
+fully enough to verify the block from its ports. The function and the
+arithmetic are in the specification's plan (doc/plan.rst), sections Function
+and Top level.
+
+Ports
+=====
+
+=====================  ====  =====  ==========  ===========================  =====================
+Port                   Dir   Width  Clock       Edge                         Budget
+=====================  ====  =====  ==========  ===========================  =====================
+``clk_eng``            in    1                  north, centre                137.5 MHz
+``clk_sym``            in    1                  north, centre                125 MHz
+``rst_eng_n``          in    1      async       north, centre
+``rst_sym_n``          in    1      async       north, centre
+``tx_sym_a`` .. ``d``  in    3      ``clk_sym`` north, centre                input 3.2 ns
+``slc_err_a`` .. ``d`` in    8      ``clk_sym`` south, below own partition   input 3.6 ns
+``replica_a`` .. ``d`` out   14     ``clk_sym`` south, below own partition   output 4.0 ns
+``clk_reg``            in    1                  west                         25 MHz
+``rst_reg_n``          in    1      async       west
+``reg_req``            in    1      ``clk_reg`` west                         input 18 ns
+``reg_we``             in    1      ``clk_reg`` west                         input 18 ns
+``reg_addr``           in    10     ``clk_reg`` west                         input 18 ns
+``reg_wdata``          in    16     ``clk_reg`` west                         input 18 ns
+``reg_ack``            out   1      ``clk_reg`` west                         output 18 ns
+``reg_rdata``          out   16     ``clk_reg`` west                         output 18 ns
+``scan_en``            in    1                  west                         shift mode
+``test_mode``          in    1                  west                         held low in function
+``scan_in``            in    19                 west                         shift mode
+``scan_out``           out   19                 west                         shift mode
+=====================  ====  =====  ==========  ===========================  =====================
+
+All data ports are sampled or driven on the rising edge of their clock.
+Scan chains 0 to 15 are the partitions' (four per partition, ``u_pair_a``
+first), chain 16 holds the top's ``clk_eng`` flops, 17 its ``clk_sym`` flops
+and 18 its ``clk_reg`` flops. In functional mode ``scan_en`` and
+``test_mode`` are low and ``scan_out`` carries no defined value.
+
+Symbols and errors
+------------------
+
+One symbol per pair is sampled on every ``clk_sym`` edge (code table in the
+plan, section Symbols). The slicer error is 8-bit two's complement, the
+slicer input minus the slicer's decision, with the replica already
+subtracted by the equalizer. err(n), sampled with symbol n, belongs to
+symbol n - L, where L (53 to 68) is the ERR_DELAY register plus 53. The block
+reads only the error sampled with the last symbol of each block of 16, so the
+other errors are ignored.
+
+Replicas
+--------
+
+The replica of symbol n leaves the output register on the edge that samples
+symbol n+52: ``replica_x`` sampled by the equalizer at that edge (plus the
+output budget) belongs to symbol n. Replicas are 14-bit two's complement.
+They are zero:
+
+* during the symbol side's reset and for symbols 0 to 51 after it (no block
+  before symbol 0 exists);
+* for every symbol of a late block (interface section Late blocks).
+
+Block timing
+------------
+
+Block b holds symbols 16b to 16b+15. Its replicas are output on the edges
+that sample symbols 16b+52 to 16b+67. The engine needs 16 engine cycles per
+block, against 17.6 at the nominal clocks, and accepts a start 16 cycles
+after the previous one. With ``clk_eng`` slowed until a block spans only 16
+engine cycles of symbols (8 ns x 16 / 16 = 8 ns, or just under), every block
+must still be processed and its replicas must still be on time.
+
+Late blocks
+-----------
+
+A block is late when its replicas were not written into the ping-pong
+buffer and seen by the symbol side before its first replica is due. That
+happens only when the engine dropped or lost the block (after a reset, or
+when the engine clock is too slow). A late block's 16 replicas are output as
+zero. Its late event sets the pair's STATUS.LATE bit and increments
+LATE_COUNT, provided that the engine is up when the event reaches it.
+
+Register port
+=============
+
+The port is a four-phase request and acknowledge in ``clk_reg``:
+
+1. The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds all four until ``reg_ack`` is high.
+2. The block carries out the access once, in ``clk_eng``, and raises
+   ``reg_ack``. For a read, ``reg_rdata`` holds the register's value while
+   ``reg_ack`` is high. It is zero at all other times and after a write.
+3. The host drops ``reg_req``. The block drops ``reg_ack`` on the next
+   ``clk_reg`` edge.
+4. The host may raise ``reg_req`` for the next access on any later edge. The
+   block does not start it until the engine has dropped its own acknowledge
+   of the previous access, so an old acknowledge never answers a new request.
+
+An access takes about seven ``clk_reg`` periods from ``reg_req`` to
+``reg_ack``. ``reg_ack`` never rises while the engine is in reset or clearing
+its store, nor while the register side is in reset. Once it has risen, it
+stays high until ``reg_req`` falls, even through an engine reset, and no
+request is passed to the engine meanwhile.
+
+Register map
+============
+
+Registers live in ``clk_eng`` and are 16 bits wide. Addresses not listed read
+as zero and ignore writes. Read-only fields ignore writes. Every register
+returns to its reset value on an engine reset.
+
+=======  ===========  ======  =========  ==========================================
+Address  Name         Access  Reset      Fields
+=======  ===========  ======  =========  ==========================================
+0x000    ID           RO      0xCE01     identification
+0x001    ERR_DELAY    RW      0x0007     [3:0] L - 53 (L = 53 .. 68)
+0x002    BUSY_CYCLES  RO      0x0000     [4:0] engine cycles the row sequencer was
+                                         busy in the last block (16)
+0x003    DROPPED      RW      0x0000     [7:0] blocks dropped by the block
+                                         sequencer, saturating at 255; a write
+                                         of any value clears it
+0x010    CTRL_A       RW      0x0044     [2:0] MU_ECHO, [6:4] MU_NEXT, [8] FREEZE
+0x011    STATUS_A     RW1C    0x0000     [0] LATE, [1] COEF_SAT; writing 1 clears
+0x012    LATE_COUNT_A RW      0x0000     [7:0] late blocks, saturating at 255;
+                                         a write of any value clears it
+0x013    ERR_MAG_A    RO      0x0000     [11:0] smoothed error magnitude
+0x020    pair b       ..                 as 0x010 .. 0x013
+0x030    pair c       ..                 as 0x010 .. 0x013
+0x040    pair d       ..                 as 0x010 .. 0x013
+=======  ===========  ======  =========  ==========================================
+
+The pair registers of pair p sit at 0x010 + 0x010 p.
+
+* MU_ECHO and MU_NEXT are the exponents of the step 2^mu (0 to 7) of the echo
+  and of the NEXT taps.
+* FREEZE holds the writeback of the pair's coefficients.
+* ERR_MAG is updated at each block start with the block's error:
+  ERR_MAG = ERR_MAG - (ERR_MAG >> 4) + |err(m)|, in 12 bits. It settles at
+  about 16 times the mean magnitude.
+* COEF_SAT is set when any coefficient update of the pair saturated.
+
+Where requests meet
+===================
+
+=====================================================  ============================================
+Case                                                   Outcome
+=====================================================  ============================================
+Write of CTRL or ERR_DELAY against a block start       the block uses either the old or the new
+                                                       value for all its rows; every later block
+                                                       uses the new value
+STATUS bit set and cleared by a write in one cycle     set wins, the bit stays 1
+DROPPED or LATE_COUNT incremented and cleared in one   the count is 1 afterwards
+cycle
+Saturating counter at 255 and a new event              stays 255
+Access while the engine is in reset or clearing        held: carried out once the engine is up
+                                                       again, then acknowledged
+Engine reset after ``reg_ack`` rose                    ``reg_ack`` stays high until ``reg_req``
+                                                       falls; the access is not repeated
+Engine reset while a request is pending                the access is carried out after the engine
+                                                       is up again (a write done just before the
+                                                       reset is erased by it and done again)
+Register-side reset during an access                   ``reg_ack`` and ``reg_rdata`` go low; a write
+                                                       may or may not have taken effect
+Request held across a register-side reset              carried out once the register side is up
+=====================================================  ============================================
+
+Resets
+======
+
+Each reset pin is synchronized in its own domain: the domain's logic enters
+reset a fixed number of its own clock edges after the pin falls, and leaves
+it the same number after the pin rises. Other domains first stop taking
+transfers from the domain, then clear their side of each crossing with it.
+
+===============  ====================================  ==========================================
+Reset            During                                After release
+===============  ====================================  ==========================================
+``rst_sym_n``    Replicas go to zero 6 ``clk_sym``     The symbol side leaves reset on the 7th
+                 edges after the pin falls. The        ``clk_sym`` edge after the pin rises;
+                 engine drops the words and the        that edge samples symbol 0 of block 0.
+                 block in collection; blocks that      Replicas are zero until symbol 52. The
+                 it had started are processed but      engine keeps its coefficients and its
+                 their replicas are not sent. Error    history, and block 0 continues that
+                 hold registers clear.                 history.
+``rst_eng_n``    The engine enters reset 22 engine     The engine leaves reset after 22 cycles,
+                 cycles after the pin falls. Blocks    clears its store (16 cycles) and is then
+                 in flight and in collection are       up. The symbol side resumes writing words
+                 lost, so their replicas are late      2 to 3 ``clk_sym`` edges after that. The
+                 (zero). Registers return to their     first block whose first word is written
+                 reset values, coefficients and        after that is the first one processed;
+                 history to zero.                      earlier symbols count as zero.
+``rst_reg_n``    ``reg_ack`` and ``reg_rdata`` go      The register side leaves reset on the 4th
+                 low 3 ``clk_reg`` edges after the     ``clk_reg`` edge after the pin rises. A
+                 pin falls. The engine drops a         request held high is then carried out.
+                 request that it had not answered.
+===============  ====================================  ==========================================
+
+The host must write CTRL and ERR_DELAY again after an engine reset. Late
+blocks that fall due while the engine is in reset are not counted in
+STATUS.LATE or LATE_COUNT. Those that fall due after it is up are.
