@@ -1,0 +1,110 @@
+{
+  "top": "ceroxylon",
+  "files": [
+    "rtl/cx_pkg.sv",
+    "rtl/ceroxylon.sv",
+    "rtl/cx_block_sequencer.sv",
+    "rtl/cx_clock_gate.sv",
+    "rtl/cx_domain_up.sv",
+    "rtl/cx_error_crossing.sv",
+    "rtl/cx_pair.sv",
+    "rtl/cx_pair_accumulate.sv",
+    "rtl/cx_pair_half.sv",
+    "rtl/cx_pair_history.sv",
+    "rtl/cx_pair_lane_sum.sv",
+    "rtl/cx_pair_select.sv",
+    "rtl/cx_pair_sequencer.sv",
+    "rtl/cx_pair_store.sv",
+    "rtl/cx_pair_update.sv",
+    "rtl/cx_pipe.sv",
+    "rtl/cx_reg_file.sv",
+    "rtl/cx_reg_port.sv",
+    "rtl/cx_replica_align.sv",
+    "rtl/cx_reset_control.sv",
+    "rtl/cx_reset_sync.sv",
+    "rtl/cx_sram_2p64x32.sv",
+    "rtl/cx_symbol_counter.sv",
+    "rtl/cx_symbol_fifo.sv",
+    "rtl/cx_symbol_input.sv",
+    "rtl/cx_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_eng",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "clk_sym",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_eng_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_sym_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ceroxylon_tb",
+    "files": [
+      "model/cx_model_pkg.sv",
+      "tb/ceroxylon_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=reset_sym",
+      "+test=reset_eng",
+      "+test=reset_reg",
+      "+test=reg_writes",
+      "+test=unused_codes",
+      "+test=saturation",
+      "+test=late",
+      "+test=regmap",
+      "+test=handshake"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cx_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_64x32_c2",
+    "cx_pair"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ceroxylon/config.mk",
+    "sdc": [
+      "constraints/ceroxylon.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
