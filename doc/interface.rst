@@ -10,29 +10,129 @@ and Top level.
 Ports
 =====
 
-=====================  ====  =====  ==========  ===========================  =====================
-Port                   Dir   Width  Clock       Edge                         Budget
-=====================  ====  =====  ==========  ===========================  =====================
-``clk_eng``            in    1                  north, centre                137.5 MHz
-``clk_sym``            in    1                  north, centre                125 MHz
-``rst_eng_n``          in    1      async       north, centre
-``rst_sym_n``          in    1      async       north, centre
-``tx_sym_a`` .. ``d``  in    3      ``clk_sym`` north, centre                input 3.2 ns
-``slc_err_a`` .. ``d`` in    8      ``clk_sym`` south, below own partition   input 3.6 ns
-``replica_a`` .. ``d`` out   14     ``clk_sym`` south, below own partition   output 4.0 ns
-``clk_reg``            in    1                  west                         25 MHz
-``rst_reg_n``          in    1      async       west
-``reg_req``            in    1      ``clk_reg`` west                         input 18 ns
-``reg_we``             in    1      ``clk_reg`` west                         input 18 ns
-``reg_addr``           in    10     ``clk_reg`` west                         input 18 ns
-``reg_wdata``          in    16     ``clk_reg`` west                         input 18 ns
-``reg_ack``            out   1      ``clk_reg`` west                         output 18 ns
-``reg_rdata``          out   16     ``clk_reg`` west                         output 18 ns
-``scan_en``            in    1                  west                         shift mode
-``test_mode``          in    1                  west                         held low in function
-``scan_in``            in    19                 west                         shift mode
-``scan_out``           out   19                 west                         shift mode
-=====================  ====  =====  ==========  ===========================  =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk_eng``
+     - in
+     - 1
+     -
+     - north, centre
+     - 137.5 MHz
+   * - ``clk_sym``
+     - in
+     - 1
+     -
+     - north, centre
+     - 125 MHz
+   * - ``rst_eng_n``
+     - in
+     - 1
+     - async
+     - north, centre
+     -
+   * - ``rst_sym_n``
+     - in
+     - 1
+     - async
+     - north, centre
+     -
+   * - ``tx_sym_a`` .. ``tx_sym_d``
+     - in
+     - 3 each
+     - ``clk_sym``
+     - north, centre
+     - input 3.2 ns
+   * - ``slc_err_a`` .. ``slc_err_d``
+     - in
+     - 8 each
+     - ``clk_sym``
+     - south, below own partition
+     - input 3.6 ns
+   * - ``replica_a`` .. ``replica_d``
+     - out
+     - 14 each
+     - ``clk_sym``
+     - south, below own partition
+     - output 4.0 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - west
+     - 25 MHz
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - west
+     -
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - west
+     - input 18 ns
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - west
+     - input 18 ns
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``clk_reg``
+     - west
+     - input 18 ns
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``clk_reg``
+     - west
+     - input 18 ns
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - west
+     - output 18 ns
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``clk_reg``
+     - west
+     - output 18 ns
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - shift mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - held low in function
+   * - ``scan_in``
+     - in
+     - 19
+     -
+     - west
+     - shift mode
+   * - ``scan_out``
+     - out
+     - 19
+     -
+     - west
+     - shift mode
 
 All data ports are sampled or driven on the rising edge of their clock.
 Scan chains 0 to 15 are the partitions' (four per partition, ``u_pair_a``
@@ -99,7 +199,7 @@ The port is a four-phase request and acknowledge in ``clk_reg``:
    block does not start it until the engine has dropped its own acknowledge
    of the previous access, so an old acknowledge never answers a new request.
 
-An access takes about seven ``clk_reg`` periods from ``reg_req`` to
+An access takes about four ``clk_reg`` periods from ``reg_req`` to
 ``reg_ack``. ``reg_ack`` never rises while the engine is in reset or clearing
 its store, nor while the register side is in reset. Once it has risen, it
 stays high until ``reg_req`` falls, even through an engine reset, and no
@@ -112,25 +212,25 @@ Registers live in ``clk_eng`` and are 16 bits wide. Addresses not listed read
 as zero and ignore writes. Read-only fields ignore writes. Every register
 returns to its reset value on an engine reset.
 
-=======  ===========  ======  =========  ==========================================
-Address  Name         Access  Reset      Fields
-=======  ===========  ======  =========  ==========================================
-0x000    ID           RO      0xCE01     identification
-0x001    ERR_DELAY    RW      0x0007     [3:0] L - 53 (L = 53 .. 68)
-0x002    BUSY_CYCLES  RO      0x0000     [4:0] engine cycles the row sequencer was
-                                         busy in the last block (16)
-0x003    DROPPED      RW      0x0000     [7:0] blocks dropped by the block
-                                         sequencer, saturating at 255; a write
-                                         of any value clears it
-0x010    CTRL_A       RW      0x0044     [2:0] MU_ECHO, [6:4] MU_NEXT, [8] FREEZE
-0x011    STATUS_A     RW1C    0x0000     [0] LATE, [1] COEF_SAT; writing 1 clears
-0x012    LATE_COUNT_A RW      0x0000     [7:0] late blocks, saturating at 255;
-                                         a write of any value clears it
-0x013    ERR_MAG_A    RO      0x0000     [11:0] smoothed error magnitude
-0x020    pair b       ..                 as 0x010 .. 0x013
-0x030    pair c       ..                 as 0x010 .. 0x013
-0x040    pair d       ..                 as 0x010 .. 0x013
-=======  ===========  ======  =========  ==========================================
+=======  ============  ======  =========  ==========================================
+Address  Name          Access  Reset      Fields
+=======  ============  ======  =========  ==========================================
+0x000    ID            RO      0xCE01     identification
+0x001    ERR_DELAY     RW      0x0007     [3:0] L - 53 (L = 53 .. 68)
+0x002    BUSY_CYCLES   RO      0x0000     [4:0] engine cycles the row sequencer was
+                                          busy in the last block (16)
+0x003    DROPPED       RW      0x0000     [7:0] blocks dropped by the block
+                                          sequencer, saturating at 255; a write
+                                          of any value clears it
+0x010    CTRL_A        RW      0x0044     [2:0] MU_ECHO, [6:4] MU_NEXT, [8] FREEZE
+0x011    STATUS_A      RW1C    0x0000     [0] LATE, [1] COEF_SAT; writing 1 clears
+0x012    LATE_COUNT_A  RW      0x0000     [7:0] late blocks, saturating at 255;
+                                          a write of any value clears it
+0x013    ERR_MAG_A     RO      0x0000     [11:0] smoothed error magnitude
+0x020    pair b        ..                 as 0x010 .. 0x013
+0x030    pair c        ..                 as 0x010 .. 0x013
+0x040    pair d        ..                 as 0x010 .. 0x013
+=======  ============  ======  =========  ==========================================
 
 The pair registers of pair p sit at 0x010 + 0x010 p.
 
@@ -138,9 +238,12 @@ The pair registers of pair p sit at 0x010 + 0x010 p.
   and of the NEXT taps.
 * FREEZE holds the writeback of the pair's coefficients.
 * ERR_MAG is updated at each block start with the block's error:
-  ERR_MAG = ERR_MAG - (ERR_MAG >> 4) + |err(m)|, in 12 bits. It settles at
+  ``ERR_MAG = ERR_MAG - (ERR_MAG >> 4) + abs(err(m))``, in 12 bits. It settles at
   about 16 times the mean magnitude.
-* COEF_SAT is set when any coefficient update of the pair saturated.
+* COEF_SAT is set when a coefficient update of the pair that was written
+  back saturated.
+* BUSY_CYCLES is loaded 16 cycles after each start with the number of cycles
+  that the row sequencer was busy for it.
 
 Where requests meet
 ===================
@@ -194,9 +297,17 @@ Reset            During                                After release
                  history to zero.                      earlier symbols count as zero.
 ``rst_reg_n``    ``reg_ack`` and ``reg_rdata`` go      The register side leaves reset on the 4th
                  low 3 ``clk_reg`` edges after the     ``clk_reg`` edge after the pin rises. A
-                 pin falls. The engine drops a         request held high is then carried out.
-                 request that it had not answered.
+                 pin falls. The engine drops a         request held high is then carried out and
+                 request that it had not answered.     acknowledged on the 7th edge after the rise.
 ===============  ====================================  ==========================================
+
+After an engine reset the symbol side resumes on the edge on which it first
+sees the engine up (the 2nd or 3rd ``clk_sym`` edge after the engine's
+``up`` flag rises). The symbol sampled on that edge is the first written.
+Its block is normally partial and counted in DROPPED. When the symbol side
+is released before the engine is up at power-on, DROPPED and LATE_COUNT
+hold counts after bring-up, so the host clears them, or releases
+``rst_sym_n`` last.
 
 The host must write CTRL and ERR_DELAY again after an engine reset. Late
 blocks that fall due while the engine is in reset are not counted in

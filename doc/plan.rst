@@ -113,8 +113,9 @@ has been subtracted. A positive error therefore means that the replica was
 too small, and the update above raises it. This polarity is part of the
 interface with the equalizer.
 
-``sat16`` clamps to -32768 .. 32767. A clamp sets the pair's COEF_SAT status
-bit. When the pair's FREEZE bit is set the row is read and filtered as usual,
+``sat16`` clamps to -32768 .. 32767. A clamp that is written back sets the
+pair's COEF_SAT status bit, and a clamp in a frozen block writes nothing and
+sets nothing. When the pair's FREEZE bit is set the row is read and filtered as usual,
 and the write enable of its writeback is held low.
 
 Step sizes, FREEZE and L are captured at the block start and used for the
@@ -229,19 +230,38 @@ number's low bit. The engine side pops one word a cycle onto a pipelined
 word reaches every partition's staging register, rotated so that the
 partition's own pair comes first.
 
-The block sequencer at the engine side counts the words of each block. When
-the block-last word is popped, it issues a start if all C words of the block
-arrived since the engine left reset, every partition is ready, and the
-previous start was at least 16 cycles earlier. Otherwise the block is dropped
-and the DROPPED counter counts it. The start pulse travels with the bus, one
-cycle behind the block's last word.
+Symbol n is written into the FIFO on the edge after the one that samples
+it. The word holds the four symbols (pair a in bits 2:0), the block-last flag
+in bit 12 and the block number's low bit in bit 13. A word that finds the
+FIFO full is lost, and its block is then incomplete.
+
+The block sequencer at the engine side counts the words of each block. A
+block is complete when C consecutive words with the same block bit arrived
+after the engine came up. When the block-last word of a complete block is
+at the head of the FIFO, the sequencer pops it and issues a start, provided
+that the previous start was at least 16 cycles earlier. Otherwise the word
+waits in the FIFO for the cycle or two that are missing, so that
+synchronizer jitter never drops a block. An incomplete block, such as the
+partial first block after an engine reset, is dropped and counted in
+DROPPED. A block that was being collected when the engine saw the symbol
+side go down is discarded without counting. The start travels with the bus,
+one cycle behind the block's last word.
+
+The bus has a centre stage, then two registers to partitions b and c and
+three to partitions a and d. The settings from the register file (step
+sizes, freeze, L) reach every partition one cycle ahead of the start that
+takes them, so a register write applies to all four pairs from the same
+block.
 
 Error path
 ----------
 
 Each pair's slicer error is sampled into a hold register below its own
 partition in the south strip, on the edge that samples the block's last
-symbol. The engine side copies the hold register at the block start, which
+symbol. The hold register also keeps the block number's low bit, which
+selects the ping-pong half of the block's replicas, since the bus has no
+spare bit for it. This holds as long as the start reaches the pair within
+16 periods of the block's last symbol (7 to 9 at the nominal clocks). The engine side copies the hold register at the block start, which
 follows from the FIFO's pointer synchronizer. The hold register then stays
 unchanged for 16 more periods. The sign goes to the partition, and the
 magnitude updates the pair's ERR_MAG register.
@@ -260,7 +280,10 @@ half is sent one replica a period through the output register. A half that
 is not fresh is late: the block's 16 replicas are sent as zero and the pair's
 late event is counted in the engine's STATUS and LATE_COUNT registers. The
 first three blocks after the symbol side leaves reset have no predecessor and
-send zero without a late event.
+send zero without a late event. A read that has started is sent whole. A read
+start that falls while the symbol side sees the engine down sends zeros and
+gives a late event. Blocks that the engine finishes while it sees the symbol
+side down are not written.
 
 Budget
 ------
@@ -317,7 +340,11 @@ its sides changes state without a clock.
   and releases on its own clock, after the delay. In test mode the pin drives
   the internal reset directly.
 * Each domain D has an ``up`` flag, set when D has left reset (for the engine,
-  when every partition has cleared its store).
+  when every partition has cleared its store, 40 engine edges after the pin
+  rises). The flag also drops 3 edges after D's own pin is seen low, and
+  stays low through the reset, or for the delay plus 4 cycles when the pin
+  pulse is too short to reach the reset. Receivers then never unblock before
+  a short reset pulse has landed.
 * Every domain R that receives from D holds a ``blocked`` level: set when the
   pin of D, synchronized into R, is low, or when D's ``up`` flag, synchronized
   into R, is low. While blocked, R clears its receiving side of every
