@@ -1,0 +1,49 @@
+# Ceroxylon-EC build. Every result lands under build/, which is made anew
+# from the committed files.
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ROOT)/flow/flow.mk
+
+SIGNOFF := signoff run
+SIGNOFF_CORES := 8
+
+.PHONY: all ci lock bench-top bench-pair early model-test fourstate flow-ci check-scripts signoff clean
+
+all: cx_pair_place
+
+# CI
+# The test command of the README: the landing checks, in about 20 minutes.
+ci: lock model-test fourstate bench-top flow-ci early check-scripts
+
+lock:
+	signoff lock
+
+model-test:
+	$(ROOT)/model/run_test.sh
+
+fourstate:
+	$(ROOT)/scripts/fourstate/run.sh
+
+bench-top:
+	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_ceroxylon
+
+bench-pair:
+	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/ci_cx_pair
+
+flow-ci: cx_pair_check
+
+early: cx_pair_place
+	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES) --early build/flow/cx_pair/place.odb --out build/signoff/early_cx_pair
+	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) --early build/flow/ceroxylon/synth.v --out build/signoff/early_ceroxylon
+
+check-scripts:
+	$(ROOT)/scripts/check_withdrawn_macro.py build/flow/cx_pair/synth.v
+
+# SIGN-OFF
+# Every level from a clean checkout, outside CI: hours.
+signoff:
+	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/flow build/signoff build/verif
