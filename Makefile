@@ -19,7 +19,9 @@ lock:
 	signoff lock
 
 model-test:
-	$(ROOT)/model/run_test.sh
+	verilator --binary --timing -Wno-fatal --top-module cx_model_test -Mdir build/verif/model \
+	  rtl/cx_pkg.sv model/cx_model_pkg.sv model/cx_model_test.sv
+	build/verif/model/Vcx_model_test
 
 fourstate:
 	$(ROOT)/scripts/fourstate/run.sh

@@ -71,20 +71,23 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
+      "+test=back_to_back +eng_ns=7.99",
       "+test=reset_sym",
       "+test=reset_eng",
       "+test=reset_reg",
       "+test=reg_writes",
       "+test=unused_codes",
       "+test=saturation",
-      "+test=late",
+      "+test=late +slow_ns=9.0",
       "+test=regmap",
       "+test=handshake"
-    ]
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/cx_model_pkg.sv",
