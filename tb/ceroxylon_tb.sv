@@ -210,7 +210,9 @@ module ceroxylon_tb;
   int epoch = 0;
   int epoch_start = FOREVER;                     // edge that samples symbol 0
   int zero_from = 8;                             // edge from which replicas must be zero
-  realtime sym_fall_time = -1.0;
+  realtime sym_fall_time [int];                  // pin fall that ended each epoch
+  realtime sym_blocked_max [int];                // latest time the engine stops taking its words
+  bit sym_pulse_narrow [int];                    // pulse that the engine may miss
   bit [PAIRS-1:0][2:0] sent_codes [$];
   bit [PAIRS-1:0][7:0] sent_errors [$];
   int observed [PAIRS][$];
@@ -356,11 +358,11 @@ module ceroxylon_tb;
       return;
     end
 
-    // symbol reset in this epoch
-    if (block.epoch == epoch && sym_fall_time >= 0.0) begin
-      blocked_min = sym_fall_time + 2.0 * eng_period;
+    // symbol reset that ends the block's epoch
+    if (sym_fall_time.exists(block.epoch)) begin
+      blocked_min = sym_fall_time[block.epoch] + 2.0 * eng_period;
       if (block.pop_max < blocked_min) begin
-      end else if (block.last_time + SYM_PERIOD > sym_fall_time + 2.0 * eng_period) begin
+      end else if (block.last_time + SYM_PERIOD > sym_blocked_max[block.epoch]) begin
         block.engine = DROPPED_SILENT;
         block.outcome = ZERO;
         return;
@@ -432,13 +434,29 @@ module ceroxylon_tb;
       end
       // A block that ends as the symbol reset falls may or may not start; its
       // replicas are never sent, so only later blocks tell the outcomes apart.
+      // After a pulse that the engine may miss, the start can also copy an
+      // error hold register that the symbol reset has just cleared.
       STARTED_OR_DROPPED: begin
         bench_branch dropped [$];
+        bench_branch cleared [$];
+        int variants = (sym_pulse_narrow.exists(block.epoch)) ? 1 << PAIRS : 1;
         foreach (branches[i])
           dropped.push_back(branches[i].copy());
         capture_settings(block.start_min, block.start_max);
-        foreach (branches[i])
+        foreach (branches[i]) begin
+          for (int kept = 0; kept < variants - 1; kept++) begin
+            bench_branch other = branches[i].copy();
+            block_errors_t errors = block.errors;
+            for (int p = 0; p < PAIRS; p++)
+              if (!kept[p])
+                errors[p] = 8'h00;
+            other.model.process_block(block.codes, errors);
+            cleared.push_back(other);
+          end
           branches[i].model.process_block(block.codes, block.errors);
+        end
+        foreach (cleared[i])
+          branches.push_back(cleared[i]);
         note_all(block.last_time, block.last_time + SYM_PERIOD + 40.0 * eng_period);
         foreach (dropped[i])
           branches.push_back(dropped[i]);
@@ -492,14 +510,25 @@ module ceroxylon_tb;
             matching.push_back(branches[i]);
         end
         column_checks++;
+        // Report the pairs that no branch explains, else the mix of branches.
         if (matching.size() == 0) begin
+          int reported = 0;
           for (int p = 0; p < PAIRS; p++) begin
             bit [13:0] want = branches[0].replicas.exists(key) ? branches[0].replicas[key][p][column] : 14'h0;
-            if (want != value[p])
+            bit explained = 0;
+            foreach (branches[i])
+              if (branches[i].replicas.exists(key) && branches[i].replicas[key][p][column] == value[p])
+                explained = 1;
+            if (!explained) begin
               fail($sformatf("replica_%s of symbol %0d (block %0d column %0d) is %0d, model %0d (%0d branches)",
                              pair_name(p), symbol, number, column, $signed(value[p]), $signed(want),
                              branches.size()));
+              reported++;
+            end
           end
+          if (reported == 0)
+            fail($sformatf("replicas of symbol %0d (block %0d column %0d) match no single model branch", symbol,
+                           number, column));
         end else begin
           branches = matching;
         end
@@ -554,6 +583,8 @@ module ceroxylon_tb;
     block.start_min = block.last_time;
     block.start_max = block.last_time + SYM_PERIOD + 12.0 * eng_period;
     block.pop_max = block.last_time + SYM_PERIOD + 5.0 * eng_period;
+    if (model_paused)
+      block.start_max = block.last_time;
     block.read_time = block.last_time + real'(LATENCY - COLUMNS + 1) * SYM_PERIOD;
     for (int j = 0; j < COLUMNS; j++)
       for (int p = 0; p < PAIRS; p++)
@@ -951,19 +982,35 @@ module ceroxylon_tb;
     epoch_start = sym_edge + 7;
   endtask
 
+  // A hold of 0 gives a pulse of 1 ns around a clk_sym edge, which the engine
+  // may miss; it then sees the reset only through the symbol side's up flag.
   task automatic symbol_reset(input int hold_periods, input int position, input bit access_after = 1);
+    int rise_edge;
     wait_position(position);
-    rst_sym_n = 1'b0;
-    sym_fall_time = $realtime;
     zero_from = sym_edge + 6;
-    $display("symbol reset at %0.1f ns (block position %0d.5), held %0d periods", $realtime, position,
-             hold_periods);
+    if (hold_periods == 0)
+      #(SYM_PERIOD / 2.0 - 0.5);
+    rst_sym_n = 1'b0;
+    sym_fall_time[epoch] = $realtime;
+    sym_blocked_max[epoch] = $realtime + ((hold_periods == 0) ? 3.0 * SYM_PERIOD + 3.0 * eng_period
+                                                               : 2.0 * eng_period);
+    if (hold_periods == 0)
+      sym_pulse_narrow[epoch] = 1;
+    $display("symbol reset at %0.1f ns (block position %0.1f), held %0d periods", $realtime,
+             grid_position($realtime), hold_periods);
+    if (hold_periods == 0)
+      #(1.0);
     repeat (hold_periods)
       @(negedge clk_sym);
     rst_sym_n = 1'b1;
+    rise_edge = sym_edge;
+
+    // A pulse shorter than the reset delay lands after the rise, so the old
+    // epoch is still sent until the domain enters reset.
+    while (sym_edge < zero_from)
+      @(negedge clk_sym);
     epoch++;
-    epoch_start = sym_edge + 7;
-    sym_fall_time = -1.0;
+    epoch_start = rise_edge + 7;
     sent_codes.delete();
     sent_errors.delete();
     for (int p = 0; p < PAIRS; p++) begin
@@ -1173,6 +1220,7 @@ module ceroxylon_tb;
   endtask
 
   task automatic run_reset_symbol();
+    real nominal = eng_period;
     start(3);
     configure(5, 4);
     start_traffic();
@@ -1180,6 +1228,24 @@ module ceroxylon_tb;
     symbol_reset(40, 10);
     wait_blocks(40);
     check_status_all();
+
+    // pulse shorter than the reset delay
+    symbol_reset(1, 6);
+    wait_blocks(12);
+    check_status_all();
+
+    // A 1 ns pulse as a block starts, at the slowest engine clock, leaves that
+    // block in flight until after the engine sees the symbol side up again.
+    // Its replicas must not be written, or block 0 is read as late.
+    @(negedge clk_eng);
+    eng_period = 7.99;
+    wait_blocks(4);
+    symbol_reset(0, 15);
+    wait_blocks(12);
+    check_status_all();
+    @(negedge clk_eng);
+    eng_period = nominal;
+
     symbol_reset(70, 10, 0);
     wait_blocks(12);
     check_status_all();
@@ -1389,6 +1455,16 @@ module ceroxylon_tb;
     eng_period = slow_period;
     $display("engine clock slowed to %0.3f ns at %0.1f ns", slow_period, $realtime);
     wait_blocks(slow_blocks);
+
+    // At 32 symbol periods the engine frees one FIFO place per cycle, always at
+    // the same block position, so it receives a long run of words of one block
+    // parity with no block end.
+    @(negedge clk_eng);
+    eng_period = 32.0 * SYM_PERIOD;
+    $display("engine clock slowed to %0.3f ns at %0.1f ns", eng_period, $realtime);
+    wait_blocks(96);
+    @(negedge clk_eng);
+    eng_period = slow_period;
     expect_read(ADDR_DROPPED, 16'h00FF);
     for (int p = 0; p < PAIRS; p++) begin
       expect_read(10'(pair_address(p, ADDR_LATE_COUNT)), 16'h00FF);
