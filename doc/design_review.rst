@@ -129,3 +129,29 @@ Second review
        through an engine reset; no request is passed meanwhile; a new
        request waits until the engine's acknowledge has fallen.
      - ``reg_hold``
+   * - S4
+     - A ``rst_sym_n`` pulse that the engine clock does not sample (1 ns
+       around a block's first symbol) blocks the engine only through the
+       symbol side's ``up`` flag, about 5 cycles. The start of the block
+       then reaches the error crossing after the symbol reset has cleared
+       the hold register, so in silicon the copy can take some bits
+       cleared and some not.
+     - medium
+     - Still open. The RTL takes a zero error in this case, and the bench
+       accepts it. A fix holds the engine blocked from the symbol side's
+       pin on either clock, or a minimum pulse width in the interface.
+     - ``reset_sym`` (1 ns pulse), listed as a known weakness
+   * - S5
+     - A one-period ``rst_sym_n`` pulse leaves a one-cycle gap between the
+       pin path and the ``up``-flag path of the engine's blocked level, and
+       a stale FIFO word is popped in it. Nothing shows at the ports.
+     - low
+     - Still open; the plan's rule that receivers never unblock before a
+       short pulse has landed holds only to within that cycle.
+     - ``reset_sym`` (one-period pulse)
+   * - S6
+     - A reset pulse that ``clk_eng`` samples but ``clk_sym`` misses clears
+       only the FIFO's read pointer, and blocks in collection are lost.
+     - low
+     - Still open; not specified and not tested.
+     - none yet

@@ -101,7 +101,7 @@ module cx_block_sequencer
   assign busy_cycles = 5'(gap);
 
   // START SPACING CHECK
-  assert property (@(posedge clk_eng) !start || gap == GAP_W'(ROWS));
+  assert property (@(posedge clk_eng) disable iff (!rst_n) !start || gap == GAP_W'(ROWS));
   assign bus = {start, word_valid, word[SYMBOLS_W-1:0]};
 
 endmodule

@@ -90,8 +90,8 @@ module cx_replica_align
 
   // BLOCK ORDER CHECK
   // Every returning block was started, and no start finds both entries taken.
-  assert property (@(posedge clk_eng) !rep_valid || entry_valid[0]);
-  assert property (@(posedge clk_eng) !blk_start || !entry_valid[1] || rep_valid);
+  assert property (@(posedge clk_eng) disable iff (!rst_eng_n) !rep_valid || entry_valid[0]);
+  assert property (@(posedge clk_eng) disable iff (!rst_eng_n) !blk_start || !entry_valid[1] || rep_valid);
 
   // PING-PONG HALVES
   assign write = rep_valid && entry_valid[0] && !entry_discard[0] && !engine_blocked;

@@ -78,7 +78,7 @@ module cx_symbol_fifo #(
   assign head = storage[read_binary[ADDR_W-1:0]];
   assign read_next = read_binary + 1'b1;
 
-  assert property (@(posedge clk_eng) !pop || available);
+  assert property (@(posedge clk_eng) disable iff (!rst_eng_n) !pop || available);
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
