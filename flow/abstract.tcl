@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# One session writes the views of one corner, named in FLOW_CORNERS, so that
+# no view takes another corner's delays.
+if {[llength $corners] != 1} {
+  error "abstract.tcl needs exactly one corner in FLOW_CORNERS"
+}
+set corner [lindex $corners 0]
+
+read_db $work/$::env(FLOW_VIEW_SOURCE).odb
+source $kit/setRC.tcl
+read_constraints $root/constraints/$design.sdc
+estimate_parasitics -placement
+
+# VIEWS
+set views $work/views
+file mkdir $views
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+# NETLIST
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+source $kit/setRC.tcl
+set_dont_use $dont_use
+
+read_constraints $root/constraints/$design.sdc
+require_constrained $reports/floorplan_check_setup.txt
+repair_ties
+remove_abc_buffers
+
+# DIE AND CORE
+set master [[ord::get_db] findMaster $partition]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set count [llength $partition_instances]
+lassign $core_offset offset_x offset_y
+set core_width [expr {$west_end + $count * $width + ($count - 1) * $channel}]
+set core_height [expr {$south_strip + $height + $north_strip}]
+set core_area [list $offset_x $offset_y [expr {$offset_x + $core_width}] [expr {$offset_y + $core_height}]]
+set die_area [list 0 0 [expr {$core_width + 2 * $offset_x}] [expr {$core_height + 2 * $offset_y}]]
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+make_cell_tracks
+
+# PARTITIONS
+set block [ord::get_db_block]
+set x [expr {$offset_x + $west_end}]
+set y [expr {$offset_y + $south_strip}]
+foreach name $partition_instances {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $partition} {
+    error "$name is not an instance of $partition"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + $channel}]
+}
+require_legal_macros
+
+# KEEP-OUTS
+set halo [ord::microns_to_dbu $macro_halo]
+foreach name $partition_instances {
+  odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+source $root/flow/$design/pins.tcl
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+write_db $work/floorplan.odb

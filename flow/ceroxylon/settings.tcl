@@ -1,0 +1,41 @@
+# VIEWS
+# The partition enters by the abstract and the timing views that the flow
+# wrote from its own database, one corner per session.
+set partition cx_pair
+set partition_views $root/build/flow/$partition/views
+set macro_lefs [list $partition_views/$partition.lef]
+set macro_liberty [dict create \
+  slow $partition_views/${partition}_slow.lib \
+  typ $partition_views/${partition}_typ.lib \
+  fast $partition_views/${partition}_fast.lib]
+
+# FLOORPLAN
+# Four partitions in a row from west to east (a to d) with 20 um channels,
+# the register port in the 120 um west end, the symbol FIFO and bus in the
+# north strip and each pair's crossings in the south strip below it. Every
+# size is a whole number of sites and rows, so the partitions' own tracks
+# and rows line up with the top's.
+set west_end 120.0
+set channel 20.16
+set south_strip 102.06
+set north_strip 41.58
+set core_offset {4.8 3.78}
+set partition_instances {u_pair_a u_pair_b u_pair_c u_pair_d}
+set macro_halo 5.0
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# PDN
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 45.6
+set supply_layer TopMetal2
+set supply_width 5.0
+set supply_pitch 60.0
+
+# PLACE
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_density 0.55
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
