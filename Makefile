@@ -3,6 +3,8 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/flow/flow.mk
+-include $(ROOT)/flow/backend.mk
+-include $(ROOT)/flow/top.mk
 
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
@@ -34,7 +36,7 @@ bench-pair:
 
 flow-ci: cx_pair_check
 
-early: cx_pair_place
+early: cx_pair_place ceroxylon_synth
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES) --early build/flow/cx_pair/place.odb --out build/signoff/early_cx_pair
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) --early build/flow/ceroxylon/synth.v --out build/signoff/early_ceroxylon
 

@@ -4,15 +4,17 @@ Trial synthesis
 
 The first synthesis of the full design (ORFS Yosys with ``ABC_AREA = 1``,
 hierarchy kept, slow corner, 7,272 ps) gave these counts. Cells include the
-buffers that ABC inserts, which the floorplan stage removes again.
+buffers that ABC inserts, which the floorplan stage removes again. The
+partition's area includes its four macros (210,484 um2); without the
+macros and the ABC buffers it holds 34,728 cells of 505,956 um2.
 
-=====================  ========  ==========  ==========  ===============
-Level                  Cells     Buffers     Area (um2)  Plan (cells)
-=====================  ========  ==========  ==========  ===============
-``cx_pair`` (one)      36,008    2,552       733,921     17,000
-``ceroxylon`` own      10,059    1,368       208,638     9,000
-block, four partitions 154,091                           77,000
-=====================  ========  ==========  ==========  ===============
+========================  ========  ==========  ==========  ===============
+Level                     Cells     Buffers     Area (um2)  Plan (cells)
+========================  ========  ==========  ==========  ===============
+``cx_pair`` (one)         36,008    2,552       733,921     17,000
+``ceroxylon`` own         10,059    1,368       208,638     9,000
+block, four partitions    154,091                           77,000
+========================  ========  ==========  ==========  ===============
 
 After buffer removal and placement the partition holds 36,494 cells of
 519,103 um2. Its flops (4,500) are the 1,200-bit history, the per-column
