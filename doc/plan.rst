@@ -385,31 +385,36 @@ First sizes
 
 Utilization is taken over the whole block: the standard cells of both levels
 and the 16 macros over the die's core area, 52% at the start. The plan's
-first sizes start from 77,000 cells at about 22 um2 a cell and 16 macros of
-52,621 um2 each:
+first sizes started from 77,000 cells at about 22 um2 a cell. The trial
+synthesis (runs record, trial synthesis) gave 34,728 cells of 505,956 um2 in
+each partition and 199,139 um2 in the top's own logic, without the buffers
+that ABC inserts:
 
 .. code-block:: text
 
-   cells   77,000 x 22 um2          = 1,694,000 um2
-   macros  16 x 52,621 um2          =   841,900 um2
-   core    2,535,900 / 0.52         = 4,877,000 um2
-   4:1     width 4,417 um, height 1,104 um
+   partitions  4 x 505,956 um2          = 2,023,824 um2
+   top                                  =   199,139 um2
+   macros      16 x 52,620.88 um2       =   841,934 um2
+   core        3,064,897 / 0.52         = 5,894,033 um2
+   4:1         width 4,855 um, height 1,214 um
 
-============  =============  ====================================================
-Region        Size (um)      Contents
-============  =============  ====================================================
-core          4,420 x 1,105  4:1
-``cx_pair``   1,060 x 960    four in a row, 20 um channels
-north strip   40 high        symbol input register and FIFO at the centre,
-                             the 14-bit bus both ways, block sequencer
-south strip   100 high       below each partition: its error crossing,
-                             ping-pong buffer, output register and the
-                             symbol-side block counter copy
-west end      120 wide       register port, handshake, register file
-============  =============  ====================================================
+The partition, at 57% inside, takes 1,171.2 x 1,081.08 um, a whole number
+of sites (0.48 um) and rows (3.78 um). The strips and channels around four
+of them give a die of about 4,875 x 1,232 um.
 
-The trial synthesis corrects these sizes. The runs record gives the counts
-and the sizes that follow from them.
+============  ===============  ====================================================
+Region        Size (um)        Contents
+============  ===============  ====================================================
+die           4,875 x 1,232    4:1
+``cx_pair``   1,171.2 x        four in a row, 20.16 um channels
+              1,081.08
+north strip   41.58 high       symbol input register and FIFO at the centre,
+                               the 14-bit bus both ways, block sequencer
+south strip   102.06 high      below each partition: its error crossing,
+                               ping-pong buffer, output register and the
+                               symbol-side block counter copy
+west end      120 wide         register port, handshake, register file
+============  ===============  ====================================================
 
 Partition
 ---------
