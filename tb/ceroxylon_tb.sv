@@ -1256,13 +1256,13 @@ module ceroxylon_tb;
 
   task automatic run_reset_engine();
     bit [15:0] data;
-    start(4, 9);
-    configure(3, 5, 9);
+    start(4, 15);
+    configure(3, 5, 15);
     start_traffic();
     wait_blocks(30);
     check_status_all();
     engine_reset(300.0);
-    configure(3, 5, 9);
+    configure(3, 5, 15);
     wait_blocks(50);
     check_status_all();
     expect_read(ADDR_DROPPED, 16'h0001);
@@ -1270,11 +1270,50 @@ module ceroxylon_tb;
       expect_read(10'(pair_address(p, ADDR_STATUS)), 16'h0001);
       expect_read(10'(pair_address(p, ADDR_LATE_COUNT)), 16'h0003);
     end
+
+    // saturating blocks up to the reset
+    symbol_mode = SYMBOLS_FIXED;
+    error_mode = ERRORS_FIXED;
+    fixed_codes = '{3'b010, 3'b110, 3'b110, 3'b010};
+    fixed_errors = '{90, -70, 110, -50};
+    configure(7, 7, 15);
+    wait_blocks(140);
+    check_status_all();
+    for (int p = 0; p < PAIRS; p++) begin
+      reg_read(10'(pair_address(p, ADDR_STATUS)), data);
+      if (!data[1])
+        fail($sformatf("STATUS_%s is 0x%04h before the engine reset, no coefficient saturated", pair_name(p), data));
+    end
+
+    // The reset lands while a block is in the pipeline. ERR_DELAY is written
+    // to its maximum while the engine is in reset, so the first block after it
+    // updates from the oldest history, which must be all zero by then.
+    fork
+      engine_reset(300.0);
+      begin
+        wait (rst_eng_n == 1'b0);
+        #(24.0 * eng_period);
+        reg_write(ADDR_ERR_DELAY, 16'd15);
+      end
+    join
+    symbol_mode = SYMBOLS_PAM5;
+    configure(6, 7, 15);
+    wait_blocks(8);
+    check_status_all();
+    for (int p = 0; p < PAIRS; p++) begin
+      reg_read(10'(pair_address(p, ADDR_STATUS)), data);
+      if (data[1])
+        fail($sformatf("STATUS_%s is 0x%04h after the engine reset, COEF_SAT kept", pair_name(p), data));
+    end
+    error_mode = ERRORS_CLOSED;
+    wait_blocks(30);
+    check_status_all();
+
     engine_reset(900.0);
     reg_read(ADDR_ID, data);
     if (data != ID_VALUE)
       fail($sformatf("ID read as 0x%04h after the engine reset", data));
-    configure(4, 4, 9);
+    configure(4, 4, 15);
     wait_blocks(20);
     check_status_all();
   endtask
