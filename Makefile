@@ -15,7 +15,7 @@ all: cx_pair_place
 
 # CI
 # The test command of the README: the landing checks, in about 20 minutes.
-ci: lock model-test fourstate bench-top flow-ci early check-scripts
+ci: lock model-test fourstate bench-top bench-pair flow-ci early check-scripts
 
 lock:
 	signoff lock
@@ -29,10 +29,10 @@ fourstate:
 	$(ROOT)/scripts/fourstate/run.sh
 
 bench-top:
-	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_ceroxylon
+	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci_ceroxylon
 
 bench-pair:
-	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/ci_cx_pair
+	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci_cx_pair
 
 flow-ci: cx_pair_check
 
