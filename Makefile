@@ -21,6 +21,7 @@ lock:
 	signoff lock
 
 model-test:
+	mkdir -p build/verif/model
 	verilator --binary --timing -Wno-fatal --top-module cx_model_test -Mdir build/verif/model \
 	  rtl/cx_pkg.sv model/cx_model_pkg.sv model/cx_model_test.sv
 	build/verif/model/Vcx_model_test
