@@ -37,12 +37,13 @@ bench-pair:
 
 flow-ci: cx_pair_check
 
-early: cx_pair_place ceroxylon_synth
+early: cx_pair_place ceroxylon_synth cx_pair_early_views
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES) --early build/flow/cx_pair/place.odb --out build/signoff/early_cx_pair
-	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) --early build/flow/ceroxylon/synth.v --out build/signoff/early_ceroxylon
+	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) -D pair_views=build/flow/cx_pair/early_views \
+	  --early build/flow/ceroxylon/synth.v --out build/signoff/early_ceroxylon
 
-check-scripts:
-	$(ROOT)/scripts/check_withdrawn_macro.py build/flow/cx_pair/synth.v
+check-scripts: cx_pair_synth ceroxylon_synth
+	$(ROOT)/scripts/check_withdrawn_macro.py build/flow/cx_pair/synth.v build/flow/ceroxylon/synth.v
 
 # SIGN-OFF
 # Every level from a clean checkout, outside CI: hours.

@@ -38,6 +38,11 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis $test_value [get_ports test_mode]
 } else {
   set_case_analysis 0 [get_ports test_mode]
+  # Flow only: scan_en changes between shift and capture with the clocks
+  # stopped, and sign-off holds it in both modes. Its setup against the
+  # functional clock would only charge the partitions' enable trees to the
+  # top, so the flow times it for hold alone.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DERATES
@@ -72,12 +77,16 @@ set_output_delay {*}$register -max 18.0 $reg_outputs
 set_output_delay {*}$register -min 0.0 $reg_outputs
 
 # SCAN INTERFACE
-# Chains 0 to 16 run on clk_eng, 17 on clk_sym and 18 on clk_reg. The tester
-# drives and samples them like a neighbouring register, at 40% of the period
-# on each side.
+# Chains 0 to 16 run on clk_eng, 17 on clk_sym and 18 on clk_reg. In shift
+# the tester drives and samples them like a neighbouring register, at 40% of
+# the period on each side. Scan data ports carry nothing in functional mode,
+# where they keep a tenth of the period outside. Their paths then stay
+# clocked without charging the chain ends of the partitions far from the
+# west edge with a tester's budget.
+set scan_share [dict get {func 0.1 shift 0.4} $mode]
 set engine_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
 foreach {arguments chains} [list $engine $engine_chains $symbol 17 $register 18] {
-  set budget [expr {0.4 * [dict get $periods [lindex $arguments 1]]}]
+  set budget [expr {$scan_share * [dict get $periods [lindex $arguments 1]]}]
   set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
   set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
   set_input_delay {*}$arguments -max $budget $inputs

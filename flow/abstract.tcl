@@ -14,6 +14,9 @@ estimate_parasitics -placement
 
 # VIEWS
 set views $work/views
+if {[info exists ::env(FLOW_VIEW_DIR)]} {
+  set views $work/$::env(FLOW_VIEW_DIR)
+}
 file mkdir $views
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "typ"} {

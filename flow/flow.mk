@@ -54,7 +54,10 @@ cx_pair_ci: cx_pair_check
 # CX_PAIR VIEWS
 # The top takes the partition as a hardened block. Each corner's timing view
 # is written in a session of its own, and the typical one writes the abstract.
-CX_PAIR_VIEW_SOURCE := place
+# Until the partition is routed, the views come from its scan database, so
+# that the scan ports have their arcs. The back end replaces this recipe
+# with one that reads the routed partition.
+CX_PAIR_VIEW_SOURCE := scan
 CX_PAIR_CORNERS := slow typ fast
 
 .PHONY: cx_pair_views $(addprefix cx_pair_view_,$(CX_PAIR_CORNERS))
@@ -98,3 +101,19 @@ ceroxylon_place: ceroxylon_pdn
 ceroxylon_picture: ceroxylon_place
 	@$(STAGE) picture $(CEROXYLON)/placed.png $(CEROXYLON)/place.odb $(STAGE_TCL) $(FLOW_ROOT)/flow/picture.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/picture.tcl
+
+# EARLY VIEWS
+# CI judges the top's constraints before the partition is routed, against
+# views of the partition's scan database in a folder of their own, so that
+# the routed views of the back end are never overwritten.
+CX_PAIR_EARLY_VIEWS := $(CX_PAIR)/early_views
+
+.PHONY: cx_pair_early_views $(addprefix cx_pair_early_view_,$(CX_PAIR_CORNERS))
+
+cx_pair_early_views: $(addprefix cx_pair_early_view_,$(CX_PAIR_CORNERS))
+
+$(addprefix cx_pair_early_view_,$(CX_PAIR_CORNERS)): cx_pair_early_view_%: cx_pair_scan
+	@$(STAGE) early_view_$* $(CX_PAIR_EARLY_VIEWS)/cx_pair_$*.lib $(CX_PAIR)/scan.odb $(CX_PAIR_SDC) \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
+	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 FLOW_VIEW_SOURCE=scan FLOW_VIEW_DIR=early_views \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/abstract.tcl

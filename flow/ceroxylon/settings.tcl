@@ -38,4 +38,6 @@ set supply_pitch 60.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set place_density 0.55
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 keeps more of its tracks than in the partition, because every
+# horizontal wire of a strip shares its 41.6 or 102 um of height.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -1,0 +1,43 @@
+# SCAN
+# The partitions bring chains 0 to 15. The top's own flops form one chain
+# for each clock domain.
+set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_domains {clk_eng 16 clk_sym 17 clk_reg 18}
+set scan_strip 30.0                         ;# um, height of one pass in the west end
+set scan_enable_buffer sg13g2_buf_8
+
+# CLOCK TREE
+# The kit's Liberty limits every net to a fanout of 8, the clock too, so the
+# leaf clusters hold 8 sinks at most. The trunks cross the whole strip on
+# the upper layers, buffered every 250 um.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 250
+set cts_region_clocks {clk_eng clk_sym}
+set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow corner
+
+# Buffers on wires that cross a partition land over it, up to half its
+# height from the nearest free row.
+set legalise_distance {1200 700}
+set hold_margin 0.05
+
+# PARTITION ANTENNAS
+# The partition's abstract has no antenna values, so every net across its
+# edge gets a diode at the partition's pin and one at each gate that it
+# drives.
+set antenna_cell sg13g2_antennanp
+set antenna_offset 2.0                      ;# um outside the keep-out
+
+# GLOBAL ROUTE
+set route_wns_limit -0.3
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# DETAILED ROUTE
+# Decap cells break Metal1 spacing (M1.b) next to some cells, so the rows
+# are filled with plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_route_rounds 2

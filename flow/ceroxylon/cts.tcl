@@ -1,0 +1,293 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $root/flow/$design/backend.tcl
+source $root/flow/figures.tcl
+
+read_db $work/scan.odb
+source $kit/setRC.tcl
+set_dont_use $dont_use
+read_constraints $root/constraints/$design.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CLOCK REGIONS
+# The partitions fill the middle of the strip and leave no horizontal layer
+# above them, so a tree over the whole die routes its trunks round them and
+# loses its balance. The engine and symbol clocks are therefore split into a
+# north and a south region, each with a root buffer and a tree of its own
+# inside its strip. A buffer at the port drives both roots, the south one
+# over the channel nearest to the port.
+set partition_boxes [lmap name $partition_instances {[$block findInst $name] getBBox}]
+set bottom [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]]
+set top [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]]
+set middle [expr {($bottom + $top) / 2}]
+set buffer [$db findMaster $cts_root_buffer]
+set step [ord::microns_to_dbu 10]
+
+proc place_buffer {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set region_nets {}
+foreach clock $cts_region_clocks {
+  set port_net [[$block findBTerm $clock] getNet]
+  set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+
+  set loads {north {} south {}}
+  foreach term [$port_net getITerms] {
+    set y [[$term getBBox] yMin]
+    dict lappend loads [expr {$y >= $middle ? "north" : "south"}] $term
+  }
+
+  set port_buffer [odb::dbInst_create $block $buffer ${clock}_root]
+  set trunk [odb::dbNet_create $block ${clock}_trunk]
+  $trunk setSigType CLOCK
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $trunk
+  place_buffer $port_buffer $port_x [expr {[$pin yMin] - 2 * $step}]
+
+  # The south root sits in the channel nearest to the port.
+  set channel_x $port_x
+  set nearest 1e12
+  foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
+    set x [expr {([$left xMax] + [$right xMin]) / 2}]
+    if {abs($x - $port_x) < $nearest} {
+      set nearest [expr {abs($x - $port_x)}]
+      set channel_x $x
+    }
+  }
+  foreach region {north south} {
+    set region_root [odb::dbInst_create $block $buffer ${clock}_${region}_root]
+    set region_net [odb::dbNet_create $block ${clock}_${region}]
+    $region_net setSigType CLOCK
+    [$region_root findITerm A] connect $trunk
+    [$region_root findITerm X] connect $region_net
+    foreach term [dict get $loads $region] {
+      $term disconnect
+      $term connect $region_net
+    }
+    if {$region eq "north"} {
+      place_buffer $region_root $port_x [expr {[$pin yMin] - 3 * $step}]
+    } else {
+      place_buffer $region_root $channel_x [expr {$bottom - 3 * $step}]
+    }
+    lappend region_nets $region_net
+  }
+}
+
+# CLOCK TREE
+# The partitions' clock pins are sinks whose insertion delay is the tree
+# latency in their timing views, so the top clocks them that much earlier
+# than its own flops. Views written before the partition had a tree give no
+# usable latency (FLOW_PARTITION_LATENCY none), and the tree then ignores it.
+# Every net behind a region root or a clock gate gets a tree of its own.
+set latency_option {}
+if {[info exists ::env(FLOW_PARTITION_LATENCY)] && $::env(FLOW_PARTITION_LATENCY) eq "none"} {
+  set latency_option -no_insertion_delay
+}
+set tree_nets $region_nets
+foreach clock [dict keys $scan_domains] {
+  if {$clock ni $cts_region_clocks} {
+    lappend tree_nets [[$block findBTerm $clock] getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+clock_tree_synthesis \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -balance_levels \
+  {*}$latency_option
+
+# CLOCK FANOUT
+# The tree builder can leave a root with more branches than the fanout
+# limit. Its loads are split into groups behind buffers like the driver, so
+# every branch below it gains the same stage.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+set split 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} continue
+  set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set split_buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$group]
+    set branch [odb::dbNet_create $block [$net getName]_split_$group]
+    $branch setSigType CLOCK
+    [$split_buffer findITerm A] connect $net
+    [$split_buffer findITerm X] connect $branch
+    set x 0
+    set y 0
+    foreach term $members {
+      lassign [[$term getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / [llength $members]}]
+      set y [expr {$y + $load_y / [llength $members]}]
+      $term disconnect
+      $term connect $branch
+    }
+    place_buffer $split_buffer $x $y
+  }
+  incr split
+}
+puts "clock fanout: $split nets split"
+detailed_placement -max_displacement $legalise_distance
+
+# PROPAGATED CLOCK
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find once the tree is built.
+set ::clock_tree_built 1
+read_constraints $root/constraints/$design.sdc
+estimate_parasitics -placement
+
+# REGION BALANCE
+# The two regions' trees differ in depth. The earlier region gets buffers
+# ahead of its root until the mean arrivals at its registers match.
+proc region_means {} {
+  global middle block
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      set region [expr {[lindex [$inst getLocation] 1] >= $middle ? "north" : "south"}]
+      dict lappend sums $clock $region [dict get $corners slow]
+    }
+  }
+  set means {}
+  dict for {clock regions} $sums {
+    dict for {region values} $regions {
+      dict set means $clock $region [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]
+    }
+  }
+  return $means
+}
+set means [region_means]
+puts "region means before balance: $means"
+set balance_file [open $reports/cts_regions.txt w]
+puts $balance_file "before $means"
+foreach clock $cts_region_clocks {
+  set north [dict get $means $clock north]
+  set south [dict get $means $clock south]
+  set early [expr {$north < $south ? "north" : "south"}]
+  set count [expr {round(abs($north - $south) / $cts_stage_delay)}]
+  set region_root [$block findInst ${clock}_${early}_root]
+  set input [[$region_root findITerm A] getNet]
+  lassign [$region_root getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set stage [odb::dbInst_create $block $buffer ${clock}_${early}_delay_$index]
+    set net [odb::dbNet_create $block ${clock}_${early}_delay_$index]
+    $net setSigType CLOCK
+    [$stage findITerm A] connect $input
+    [$stage findITerm X] connect $net
+    place_buffer $stage $x $y
+    set input $net
+  }
+  [$region_root findITerm A] disconnect
+  [$region_root findITerm A] connect $input
+  puts $balance_file "$clock: $count stages ahead of the $early root"
+}
+detailed_placement -max_displacement $legalise_distance
+read_constraints $root/constraints/$design.sdc
+estimate_parasitics -placement
+set means [region_means]
+puts "region means after balance: $means"
+puts $balance_file "after $means"
+close $balance_file
+report_clock_skew -digits 3 > $reports/cts_skew.rpt
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_checks -scenes slow -path_delay max -from [get_cells $partition_instances] -group_path_count 4 \
+  -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
+report_checks -scenes fast -path_delay min -to [get_cells $partition_instances] -group_path_count 4 \
+  -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
+write_figures cts_tree
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at the slow corner and hold
+# at the fast one in the same pass.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $legalise_distance
+
+# PARTITION ANTENNAS
+# A diode at each partition input, just outside the keep-out beside the pin,
+# and one beside each gate that a partition output drives. The placer then
+# moves them to the nearest free sites.
+set diode [$db findMaster $antenna_cell]
+set outside [ord::microns_to_dbu [expr {$macro_halo + $antenna_offset}]]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode partition_antenna_$diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+foreach name $partition_instances {
+  set partition_inst [$block findInst $name]
+  set box [$partition_inst getBBox]
+  foreach term [$partition_inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$term isInputSignal]} {
+      set pin [$term getBBox]
+      if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + $outside}]
+      } else {
+        set y [expr {[$box yMin] - $outside - [$diode getHeight]}]
+      }
+      add_diode $net [$pin xMin] $y
+    } else {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
+        add_diode $net {*}[$inst getLocation]
+      }
+    }
+  }
+}
+puts "partition antennas: $diodes diodes"
+
+# The diodes load long nets that the repair above left at the slew limit,
+# among them the test_mode net, which the flow holds constant.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+global_connect
+detailed_placement -max_displacement $legalise_distance
+check_placement -verbose
+require_supplies
+
+write_db $work/cts.odb
+
+# FIGURES
+estimate_parasitics -placement
+write_figures cts [dict create partition_diodes $diodes]

@@ -1,0 +1,48 @@
+# CEROXYLON BACK END
+# Read after flow.mk and backend.mk, whose variables it uses. The partition
+# enters by its views and its final GDS.
+CEROXYLON_BACKEND := $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/backend.tcl $(FLOW_ROOT)/flow/figures.tcl
+CEROXYLON_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(CX_PAIR)/views/cx_pair.lef
+CEROXYLON_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(CX_PAIR)/final.gds
+
+# The tree clocks each partition earlier by the latency in its views. Views
+# of a partition without a tree have none to give: set this to none then.
+CEROXYLON_PARTITION_LATENCY ?= views
+
+.PHONY: ceroxylon_scan ceroxylon_cts ceroxylon_route ceroxylon_final ceroxylon_gds ceroxylon_backend
+
+ceroxylon_scan: ceroxylon_place
+	@$(STAGE) scan $(CEROXYLON)/scan.odb $(CEROXYLON)/place.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/scan.tcl -- \
+	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/scan.tcl
+
+ceroxylon_cts: ceroxylon_scan
+	@$(STAGE) cts $(CEROXYLON)/cts.odb $(CEROXYLON)/scan.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/cts.tcl -- \
+	  env FLOW_PARTITION_LATENCY=$(CEROXYLON_PARTITION_LATENCY) \
+	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/cts.tcl
+
+ceroxylon_route: ceroxylon_cts
+	@$(STAGE) route $(CEROXYLON)/route.odb $(CEROXYLON)/cts.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/route.tcl -- \
+	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/route.tcl
+
+ceroxylon_final: ceroxylon_route
+	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/route.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/finish.tcl -- \
+	  $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
+
+# GDS AND PICTURE
+# The partition's own GDS replaces its abstract in the stream.
+ceroxylon_gds: ceroxylon_final cx_pair_gds
+	@$(STAGE) gds $(CEROXYLON)/final.gds $(CEROXYLON)/final.odb $(CEROXYLON)/final.def $(CEROXYLON_LEFS) \
+	  $(CEROXYLON_GDS_CELLS) $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(FLOW_ROOT)/flow/stream.py -- \
+	  $(KLAYOUT) -r $(FLOW_ROOT)/flow/stream.py -rd tech=$(KIT)/sg13g2.lyt -rd layer_map=$(KIT)/sg13g2.map \
+	  -rd lefs="$(CEROXYLON_LEFS)" -rd def_file=$(CEROXYLON)/final.def -rd gds_files="$(CEROXYLON_GDS_CELLS)" \
+	  -rd top=ceroxylon -rd out=$(CEROXYLON)/final.gds
+	@$(STAGE) routed_picture $(CEROXYLON)/routed.png $(CEROXYLON)/final.gds $(KIT)/sg13g2.lyp \
+	  $(FLOW_ROOT)/flow/layout_picture.py -- \
+	  $(KLAYOUT) -r $(FLOW_ROOT)/flow/layout_picture.py -rd gds=$(CEROXYLON)/final.gds -rd layers=$(KIT)/sg13g2.lyp \
+	  -rd width=1200 -rd out=$(CEROXYLON)/routed.png
+
+ceroxylon_backend: ceroxylon_gds ceroxylon_picture
