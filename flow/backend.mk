@@ -1,0 +1,61 @@
+# CX_PAIR BACK END
+# Read after flow.mk, whose variables it uses. Each stage starts from the
+# database of the one before and reruns only when an input's content changes.
+CX_PAIR_BACKEND := $(CX_PAIR_FLOW)/settings.tcl $(CX_PAIR_FLOW)/backend.tcl $(FLOW_ROOT)/flow/figures.tcl
+KIT := $(FLOW_ROOT)/build/kit/ihp-sg13g2
+KLAYOUT := klayout -zz
+CX_PAIR_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_2P_64x32_c2.lef
+CX_PAIR_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_2P_64x32_c2.gds
+
+.PHONY: cx_pair_scan cx_pair_cts cx_pair_route cx_pair_final cx_pair_gds cx_pair_scan_flush
+
+cx_pair_scan: cx_pair_place
+	@$(STAGE) scan $(CX_PAIR)/scan.odb $(CX_PAIR)/place.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	  $(FLOW_ROOT)/flow/scan.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/scan.tcl
+
+cx_pair_cts: cx_pair_scan
+	@$(STAGE) cts $(CX_PAIR)/cts.odb $(CX_PAIR)/scan.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	  $(FLOW_ROOT)/flow/cts.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/cts.tcl
+
+cx_pair_route: cx_pair_cts
+	@$(STAGE) route $(CX_PAIR)/route.odb $(CX_PAIR)/cts.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	  $(FLOW_ROOT)/flow/route.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/route.tcl
+
+cx_pair_final: cx_pair_route
+	@$(STAGE) final $(CX_PAIR)/final.odb $(CX_PAIR)/route.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	  $(FLOW_ROOT)/flow/finish.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
+
+# GDS AND PICTURE
+# The DEF gives wires and cell places, the kit's GDS the cells and macros.
+cx_pair_gds: cx_pair_final
+	@$(STAGE) gds $(CX_PAIR)/final.gds $(CX_PAIR)/final.odb $(CX_PAIR)/final.def $(CX_PAIR_LEFS) $(CX_PAIR_GDS_CELLS) \
+	  $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(FLOW_ROOT)/flow/stream.py -- \
+	  $(KLAYOUT) -r $(FLOW_ROOT)/flow/stream.py -rd tech=$(KIT)/sg13g2.lyt -rd layer_map=$(KIT)/sg13g2.map \
+	  -rd lefs="$(CX_PAIR_LEFS)" -rd def_file=$(CX_PAIR)/final.def -rd gds_files="$(CX_PAIR_GDS_CELLS)" \
+	  -rd top=cx_pair -rd out=$(CX_PAIR)/final.gds
+	@$(STAGE) routed_picture $(CX_PAIR)/routed.png $(CX_PAIR)/final.gds $(KIT)/sg13g2.lyp $(FLOW_ROOT)/flow/layout_picture.py -- \
+	  $(KLAYOUT) -r $(FLOW_ROOT)/flow/layout_picture.py -rd gds=$(CX_PAIR)/final.gds -rd layers=$(KIT)/sg13g2.lyp \
+	  -rd width=800 -rd out=$(CX_PAIR)/routed.png
+
+# VIEWS
+# These replace the placement views of flow.mk with views of the routed
+# partition, its clock tree and extracted wires included.
+$(addprefix cx_pair_view_,$(CX_PAIR_CORNERS)): cx_pair_view_%: cx_pair_final
+	@$(STAGE) view_$* $(CX_PAIR)/views/cx_pair_$*.lib $(CX_PAIR)/final.odb $(CX_PAIR_SDC) \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/views.tcl -- \
+	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/views.tcl
+
+# SCAN FLUSH
+# A pattern through every chain of the routed netlist, and the same run on a
+# copy with one link cut, which must fail.
+cx_pair_scan_flush: cx_pair_final
+	@$(FLOW_ROOT)/scripts/scan_flush/scan_flush.py --netlist $(CX_PAIR)/final.v \
+	  --chains $(CX_PAIR)/scan_chains.txt --work $(CX_PAIR)/scan_flush
+	@$(FLOW_ROOT)/scripts/scan_flush/scan_flush.py --netlist $(CX_PAIR)/final.v \
+	  --chains $(CX_PAIR)/scan_chains.txt --work $(CX_PAIR)/scan_flush_cut \
+	  --cut $(FLOW_ROOT)/tests/cases/scan_flush_cut_link.txt --expect-fail

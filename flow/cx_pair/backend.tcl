@@ -1,0 +1,28 @@
+# SCAN
+set scan_chains 4
+set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_strip 30.0                         ;# um, height of one pass of a chain
+set scan_enable_buffer sg13g2_buf_8
+
+# CLOCK TREE
+# The kit's Liberty limits every net to a fanout of 8, the clock too, so the
+# leaf clusters hold 8 sinks at most and the trunk is buffered every 100 um.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.05
+
+# GLOBAL ROUTE
+set route_wns_limit -0.3
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# DETAILED ROUTE
+# Decap cells break Metal1 spacing (M1.b) next to some cells, so the rows
+# are filled with plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_route_rounds 2

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/$design/backend.tcl
+source $root/flow/figures.tcl
+
+read_db $work/route.odb
+source $kit/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $root/constraints/$design.sdc
+
+# CHECKS
+global_connect
+check_placement -verbose
+require_supplies
+set antennas [check_antennas -report_file $reports/final_antennas.rpt]
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires"
+}
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the
+# router's patches from the session.
+write_db $work/final.odb
+write_def $work/final.def
+write_verilog -remove_cells $fill_cells $work/final.v
+
+# FIGURES
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_figures final [dict create antenna_nets $antennas parasitics extracted]

@@ -1,0 +1,13 @@
+// Scan clock gate of the kit: a latch open while the clock is low.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
