@@ -45,7 +45,7 @@ First review
      - medium
      - Staging register; the window, error and settings switch at the
        start, and each row carries its slices, sign, step and freeze.
-     - ``fast_starts`` (starts 16 engine cycles apart, bit-exact)
+     - ``back_to_back`` (starts 16 engine cycles apart, bit-exact)
    * - R4
      - Errors crossed the die twice through a hold register at the north
        centre.
@@ -66,7 +66,7 @@ First review
        into updated and frozen rows.
      - medium
      - Settings are captured at the block start and held for the block.
-     - ``reg_traffic`` (the model follows both whole-block outcomes)
+     - ``reg_writes`` (the model follows both whole-block outcomes)
    * - R7
      - The lower band of ``cx_pair`` was over-full (67% before repair)
        while the east column was at 14%.
@@ -128,7 +128,7 @@ Second review
      - ``reg_ack`` is held in ``clk_reg`` until ``reg_req`` falls, even
        through an engine reset; no request is passed meanwhile; a new
        request waits until the engine's acknowledge has fallen.
-     - ``reg_hold``
+     - ``handshake``
    * - S4
      - A ``rst_sym_n`` pulse that the engine clock does not sample (1 ns
        around a block's first symbol) blocks the engine only through the

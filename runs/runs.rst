@@ -5,7 +5,8 @@ Runs
 Each row is one run that decided something. WNS and TNS are setup at the
 slow corner with 5% OCV and 3% uncertainty; hold is at the fast corner.
 Records: trial synthesis (trial_synthesis.rst), partition floorplan
-(cx_pair_floorplan.rst).
+(cx_pair_floorplan.rst), partition to clock tree (cx_pair_backend.rst), top
+level to clock tree (ceroxylon_backend.rst).
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +47,66 @@ Records: trial synthesis (trial_synthesis.rst), partition floorplan
      - 340
      - 
      - 541,279
+   * - scan
+     - cx_pair
+     - scan stitched
+     - -1.372
+     - -281
+     - -0.236
+     - 
+     - 
+     - 619,411
+   * - clock tree
+     - cx_pair
+     - clock tree, repaired
+     - -0.007
+     - -0.007
+     - +0.049
+     - 
+     - 
+     - 650,862
+   * - global route
+     - cx_pair
+     - global route, stopped on overflow
+     - -1.19
+     - 
+     - 
+     - 280
+     - 
+     - 
+   * - top placement
+     - ceroxylon
+     - global placement
+     - +0.128
+     - 0
+     - 
+     - 0
+     - 
+     - 222,063
+   * - top scan
+     - ceroxylon
+     - scan stitched
+     - +0.002
+     - 0
+     - +0.087
+     - 
+     - 
+     - 269,008
+   * - top clock tree
+     - ceroxylon
+     - clock tree, repaired
+     - +0.223
+     - 0
+     - +0.052
+     - 
+     - 
+     - 320,458
+   * - top global route
+     - ceroxylon
+     - global route, stopped on overflow
+     - -9.36
+     - 
+     - 
+     - 66
+     - 
+     - 
