@@ -9,7 +9,7 @@ include $(ROOT)/flow/flow.mk
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock bench-top bench-pair early model-test fourstate flow-ci check-scripts signoff clean
+.PHONY: all ci lock bench-top bench-pair early model-test fourstate flow-ci check-scripts utilisation signoff clean
 
 all: cx_pair_place
 
@@ -45,11 +45,19 @@ early: cx_pair_place ceroxylon_synth cx_pair_early_views
 check-scripts: cx_pair_synth ceroxylon_synth
 	$(ROOT)/scripts/check_withdrawn_macro.py build/flow/cx_pair/synth.v build/flow/ceroxylon/synth.v
 
+# REGIONS AND CLOCKS
+# Utilisation of the block and of each region, and clk_eng latency across
+# both levels, once both have a clock tree.
+utilisation: cx_pair_cts ceroxylon_cts
+	openroad -no_init -threads 1 -exit $(ROOT)/scripts/utilisation.tcl
+
 # SIGN-OFF
-# Every level from a clean checkout, outside CI: hours.
-signoff:
+# Every level from a clean checkout to GDS, then the command and the
+# project's own scripts, outside CI: hours.
+signoff: cx_pair_gds cx_pair_views ceroxylon_gds
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
+	$(MAKE) utilisation cx_pair_scan_flush fourstate check-scripts
 
 clean:
 	rm -rf build/flow build/signoff build/verif
