@@ -52,23 +52,14 @@ cx_pair_check: cx_pair_place
 cx_pair_ci: cx_pair_check
 
 # CX_PAIR VIEWS
-# The top takes the partition as a hardened block. Each corner's timing view
-# is written in a session of its own, and the typical one writes the abstract.
-# Until the partition is routed, the views come from its scan database, so
-# that the scan ports have their arcs. The back end replaces this recipe
-# with one that reads the routed partition.
-CX_PAIR_VIEW_SOURCE := scan
+# The top takes the partition as a hardened block. flow/backend.mk writes
+# each corner's timing view from the routed partition, in a session of its
+# own, and the typical session writes the abstract.
 CX_PAIR_CORNERS := slow typ fast
 
-.PHONY: cx_pair_views $(addprefix cx_pair_view_,$(CX_PAIR_CORNERS))
+.PHONY: cx_pair_views
 
 cx_pair_views: $(addprefix cx_pair_view_,$(CX_PAIR_CORNERS))
-
-$(addprefix cx_pair_view_,$(CX_PAIR_CORNERS)): cx_pair_view_%: cx_pair_place
-	@$(STAGE) view_$* $(CX_PAIR)/views/cx_pair_$*.lib $(CX_PAIR)/$(CX_PAIR_VIEW_SOURCE).odb $(CX_PAIR_SDC) \
-	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
-	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 FLOW_VIEW_SOURCE=$(CX_PAIR_VIEW_SOURCE) \
-	  $(OPENROAD) $(FLOW_ROOT)/flow/abstract.tcl
 
 # CEROXYLON
 CEROXYLON := $(FLOW_ROOT)/build/flow/ceroxylon

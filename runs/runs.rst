@@ -65,13 +65,22 @@ level to clock tree (ceroxylon_backend.rst).
      - 
      - 
      - 650,862
-   * - global route
+   * - global route, first
      - cx_pair
      - global route, stopped on overflow
      - -1.19
      - 
      - 
      - 280
+     - 
+     - 
+   * - global route, fourth
+     - cx_pair
+     - global route, stopped on overflow
+     - -1.45
+     - 
+     - 
+     - 26
      - 
      - 
    * - top placement

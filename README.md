@@ -32,7 +32,7 @@ uncertainty, hold at the fast corner.
 | Outline | 4:1 at 52% | 4,875 x 1,232 um; partition 1,171.2 x 1,081.08 um | trial synthesis |
 | Channels | at most 30 um | 20.16 um | top floorplan |
 | Routing layers | partition Metal1-5, top to TopMetal1 | set in the flow and held by the floorplan check | floorplan check |
-| Global route | no overflow | partition 280, top 66 | flow stages |
+| Global route | no overflow | partition 26 at best (280 first), top 66 | flow stages |
 | Static IR drop | under 3% (1.5% + 1.4%) | not measured | |
 | DRC and LVS | clean | not reached | |
 | Coverage | 90% of lines and branches | 100% and 100% (two points excluded) | signoff coverage |
@@ -53,8 +53,9 @@ synthesized at 137.5 MHz. Closed:
 
 Open, each in signoff/pending:
 
-- global routing overflows at both levels (partition 280 beside the middle
-  macros, top 66 in the pin fields below partitions a and b), so neither
+- global routing overflows at both levels (partition 26 at best, where nets
+  cross the middle macros; top 66 in the pin fields below partitions a and
+  b), so neither
   level is detail-routed and there is no GDS, DRC, LVS, IR drop or whole
   sign-off run;
 - the top's regional clock trees spread arrivals from 0.90 to 2.80 ns;
