@@ -9,7 +9,7 @@ CEROXYLON_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(CX_PAIR)/final.gds
 # of a partition without a tree have none to give: set this to none then.
 CEROXYLON_PARTITION_LATENCY ?= views
 
-.PHONY: ceroxylon_scan ceroxylon_cts ceroxylon_route ceroxylon_final ceroxylon_gds ceroxylon_backend
+.PHONY: ceroxylon_scan ceroxylon_cts ceroxylon_global_route ceroxylon_route ceroxylon_final ceroxylon_gds ceroxylon_backend
 
 ceroxylon_scan: ceroxylon_place
 	@$(STAGE) scan $(CEROXYLON)/scan.odb $(CEROXYLON)/place.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
@@ -22,8 +22,16 @@ ceroxylon_cts: ceroxylon_scan
 	  env FLOW_PARTITION_LATENCY=$(CEROXYLON_PARTITION_LATENCY) \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/cts.tcl
 
-ceroxylon_route: ceroxylon_cts
-	@$(STAGE) route $(CEROXYLON)/route.odb $(CEROXYLON)/cts.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+# The global route stops the flow on overflow or a setup miss past the limit
+# in the settings, and leaves grt.odb behind either way.
+ceroxylon_global_route: ceroxylon_cts
+	@$(STAGE) global_route $(CEROXYLON)/grt.odb $(CEROXYLON)/cts.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/global_route.tcl -- \
+	  env FLOW_PARTITION_LATENCY=$(CEROXYLON_PARTITION_LATENCY) \
+	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/global_route.tcl
+
+ceroxylon_route: ceroxylon_global_route
+	@$(STAGE) route $(CEROXYLON)/route.odb $(CEROXYLON)/grt.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
 	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/route.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/route.tcl
 

@@ -22,6 +22,9 @@ set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow co
 # height from the nearest free row.
 set legalise_distance {1200 700}
 set hold_margin 0.05
+# Settings and status cross up to 4.3 mm of strip. Unbuffered, the detour of
+# one such net read 1.58 pF and 13.9 ns of wire at global route.
+set max_wire_length 500
 
 # PARTITION ANTENNAS
 # The partition's abstract has no antenna values, so every net across its
@@ -41,3 +44,17 @@ set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set antenna_route_rounds 2
+
+# PARTITION HOLD
+# Views written before the partition has a clock tree put its outputs 0.23 ns
+# after its clock pin at the fast corner, so every replica bit read a hold
+# miss of up to 0.59 ns into the gated ping-pong clocks, and 1,688 delay cells
+# went into the pin fields. With such views (FLOW_PARTITION_LATENCY none)
+# hold across the partitions' edges is left to the routed views.
+proc defer_partition_hold {} {
+  global partition_instances
+  if {[info exists ::env(FLOW_PARTITION_LATENCY)] && $::env(FLOW_PARTITION_LATENCY) eq "none"} {
+    set_false_path -hold -from [get_cells $partition_instances]
+    set_false_path -hold -to [get_cells $partition_instances]
+  }
+}

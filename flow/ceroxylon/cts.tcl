@@ -156,6 +156,7 @@ foreach net [$block getNets] {
   incr split
 }
 puts "clock fanout: $split nets split"
+join_fences
 detailed_placement -max_displacement $legalise_distance
 
 # PROPAGATED CLOCK
@@ -212,6 +213,7 @@ foreach clock $cts_region_clocks {
   [$region_root findITerm A] connect $input
   puts $balance_file "$clock: $count stages ahead of the $early root"
 }
+join_fences
 detailed_placement -max_displacement $legalise_distance
 read_constraints $root/constraints/$design.sdc
 estimate_parasitics -placement
@@ -230,9 +232,11 @@ write_figures cts_tree
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at the fast one in the same pass.
-repair_design
+defer_partition_hold
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement -max_displacement $legalise_distance
 
 # PARTITION ANTENNAS
@@ -279,15 +283,32 @@ puts "partition antennas: $diodes diodes"
 # among them the test_mode net, which the flow holds constant.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 global_connect
+join_fences
 detailed_placement -max_displacement $legalise_distance
 check_placement -verbose
 require_supplies
+
+# A diode far from its pin hangs a long branch on the net.
+set farthest 0
+foreach inst [$block getInsts] {
+  if {![string match partition_antenna_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest 1e12
+  foreach term [[[$inst findITerm A] getNet] getITerms] {
+    if {[$term getInst] eq $inst} continue
+    set box [$term getBBox]
+    set nearest [expr {min($nearest, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+puts [format "partition antennas: farthest %.1f um from a pin of its net" [ord::dbu_to_microns $farthest]]
 
 write_db $work/cts.odb
 
 # FIGURES
 estimate_parasitics -placement
-write_figures cts [dict create partition_diodes $diodes]
+write_figures cts [dict create partition_diodes $diodes \
+  partition_diode_farthest_um [format %.1f [ord::dbu_to_microns $farthest]]]

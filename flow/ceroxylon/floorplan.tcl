@@ -51,6 +51,61 @@ foreach name $partition_instances {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# REGISTER BLOCK
+# The register port and register file are fenced into the west end. Left to
+# the placer, they sat under partitions a and b, at the centre of the
+# settings and status that they exchange with all four pairs, and took room
+# from the replica buffers there. Their pipes to the pairs are staged on the
+# way, so the distance costs no cycle.
+set first [[$block findInst [lindex $partition_instances 0]] getBBox]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block register_block]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$first xMin] - $halo}] [$core yMax]
+set group [odb::dbGroup_create $region register_block]
+set members 0
+foreach inst [$block getInsts] {
+  foreach module $register_modules {
+    if {[string match $module/* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+puts "register block fence holds $members cells"
+
+# PIN FIELDS
+# Soft blockages bind only the global placer, so the diodes and buffers that
+# come later can still use these rows.
+set margin [ord::microns_to_dbu $pin_field_margin]
+foreach name $partition_instances {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  foreach edge {south north} {
+    set xs {}
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [$term getBBox]
+      if {($edge eq "south" && [$pin yMin] == [$box yMin]) || ($edge eq "north" && [$pin yMax] == [$box yMax])} {
+        lappend xs [$pin xMin] [$pin xMax]
+      }
+    }
+    if {![llength $xs]} continue
+    set depth [ord::microns_to_dbu [dict get $pin_field_depth $edge]]
+    if {$edge eq "south"} {
+      set y1 [expr {[$box yMin] - $halo}]
+      set y0 [expr {$y1 - $depth}]
+    } else {
+      set y0 [expr {[$box yMax] + $halo}]
+      set y1 [expr {$y0 + $depth}]
+    }
+    set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
+    set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  }
+}
+
 # PINS
 source $root/flow/$design/pins.tcl
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -248,6 +248,17 @@ set test_net [get_nets [[[$block findBTerm test_mode] getNet] getName]]
 set test_loads [get_pins -of_objects $test_net -filter "direction == input"]
 insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $test_loads -buffer_name test_mode_input -net_name test_mode_buffered
 
+# A port buffer starts on its pin, outside the core, where join_fences does
+# not look. The west end is fenced for the register block, so the buffers of
+# the west-edge ports join that fence, whose rows are the only ones in reach.
+set west_fence [$block findGroup register_block]
+set core_left [[$block getCoreArea] xMin]
+foreach inst [$block getInsts] {
+  if {[lindex [$inst getLocation] 0] < $core_left && [$inst getGroup] eq "NULL"} {
+    $west_fence addInst $inst
+  }
+}
+
 # REPAIR AND LEGALISE
 # The resizer leaves a constant net alone, and the flow holds test_mode low,
 # so its wire to the reset synchronisers is repaired with the case lifted.
@@ -257,6 +268,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 global_connect
+join_fences
 detailed_placement
 check_placement -verbose
 require_supplies

@@ -24,6 +24,12 @@ set partition_instances {u_pair_a u_pair_b u_pair_c u_pair_d}
 set macro_halo 5.0
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
+set register_modules {u_reg_port u_reg_file}
+# The rows under each partition's south pins and over its north pins are
+# kept free of logic at global placement, so that the pins' wires can turn
+# into the strip and the partition diodes find room beside the pins.
+set pin_field_depth {south 15.12 north 7.56}    ;# um beyond the keep-out
+set pin_field_margin 10.0
 
 # PDN
 set rail_width 0.44
