@@ -23,8 +23,9 @@ set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow co
 set legalise_distance {1200 700}
 set hold_margin 0.05
 # Settings and status cross up to 4.3 mm of strip. Unbuffered, the detour of
-# one such net read 1.58 pF and 13.9 ns of wire at global route.
-set max_wire_length 500
+# one such net read 1.58 pF and 13.9 ns of wire at global route. The limit
+# sits just below the resizer's optimum for its buffers (1,471 um, RSZ-0065).
+set max_wire_length 1400
 
 # PARTITION ANTENNAS
 # The partition's abstract has no antenna values, so every net across its

@@ -42,15 +42,19 @@ set first_wns [slow_wns]
 puts [format "global route: usage %.1f%%, overflow %d, setup WNS %.3f ns" $usage $overflow $first_wns]
 
 # Setup reads worse on global-route parasitics than on placement ones, so a
-# miss here is repaired once, on the routed estimate, before it is judged.
+# miss here is repaired once, on the routed estimate, and the block is routed
+# again before it is judged. The repair runs outside incremental routing,
+# whose legaliser keeps to 500 sites and 100 rows and failed (DPL-0036) on
+# buffers that the resizer had put over a partition.
 if {$overflow == 0 && $first_wns < 0} {
-  global_route -start_incremental
+  report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/route_global_first_setup.rpt
   repair_design -max_wire_length $max_wire_length
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   join_fences
   detailed_placement -max_displacement $legalise_distance
-  set congestion [route_globally -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt]
+  set congestion [route_globally -congestion_report_file $reports/route_congestion_repair.rpt]
   if {[llength $congestion]} {
     lassign $congestion usage overflow
   }
