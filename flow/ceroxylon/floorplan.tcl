@@ -45,11 +45,18 @@ foreach name $partition_instances {
 require_legal_macros
 
 # KEEP-OUTS
+# The channels are the only way between the north and the south strip below
+# TopMetal2, so the keep-out fills them across and they keep no rows. With
+# rows there, 183 cells went in, the engine reset synchroniser among them,
+# and a net from one of them to the south strip took 4.8 mm of route for
+# 0.38 mm of span (0.63 pF, 1.7 ns). The cutter takes the keep-out of each
+# instance, so the channel's width is set there.
 set halo [ord::microns_to_dbu $macro_halo]
+set channel_halo [ord::microns_to_dbu [expr {$channel / 2}]]
 foreach name $partition_instances {
-  odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
+  odb::dbBox_create [$block findInst $name] $channel_halo $halo $channel_halo $halo
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $macro_halo
 
 # REGISTER BLOCK
 # The register port and register file are fenced into the west end. Left to
@@ -61,7 +68,7 @@ set first [[$block findInst [lindex $partition_instances 0]] getBBox]
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block register_block]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$first xMin] - $halo}] [$core yMax]
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$first xMin] - $channel_halo}] [$core yMax]
 set group [odb::dbGroup_create $region register_block]
 set members 0
 foreach inst [$block getInsts] {

@@ -269,7 +269,7 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 join_fences
-detailed_placement
+detailed_placement -max_displacement $legalise_distance
 check_placement -verbose
 require_supplies
 
