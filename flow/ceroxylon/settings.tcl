@@ -27,7 +27,9 @@ set pin_layers_horizontal {Metal3}
 set register_modules {u_reg_port u_reg_file}
 # The rows under each partition's south pins and over its north pins are
 # kept free of logic at global placement, so that the pins' wires can turn
-# into the strip and the partition diodes find room beside the pins.
+# into the strip and the partition diodes find room beside the pins. Without
+# this the rows under the south pins were 88 to 99% full after the tree, and
+# a diode was legalised 2.4 mm from its pin.
 set pin_field_depth {south 15.12 north 7.56}    ;# um beyond the keep-out
 set pin_field_margin 10.0
 
