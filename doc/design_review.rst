@@ -137,21 +137,23 @@ Second review
        the hold register, so in silicon the copy can take some bits
        cleared and some not.
      - medium
-     - Still open. The RTL takes a zero error in this case, and the bench
-       accepts it. A fix holds the engine blocked from the symbol side's
-       pin on either clock, or a minimum pulse width in the interface.
+     - Closed by the interface's minimum reset width (interface, section
+       Resets), 32 ns for ``rst_sym_n``, so that both clocks sample the
+       pin. Below it the RTL takes a zero error, and the bench keeps the
+       1 ns pulse as a run outside the interface.
      - ``reset_sym`` (1 ns pulse), listed as a known weakness
    * - S5
      - A one-period ``rst_sym_n`` pulse leaves a one-cycle gap between the
        pin path and the ``up``-flag path of the engine's blocked level, and
        a stale FIFO word is popped in it. Nothing shows at the ports.
      - low
-     - Still open; the plan's rule that receivers never unblock before a
-       short pulse has landed holds only to within that cycle.
+     - Closed by the same minimum width, four periods. Below it the
+       receivers' rule holds only to within that cycle.
      - ``reset_sym`` (one-period pulse)
    * - S6
      - A reset pulse that ``clk_eng`` samples but ``clk_sym`` misses clears
        only the FIFO's read pointer, and blocks in collection are lost.
      - low
-     - Still open; not specified and not tested.
-     - none yet
+     - Closed by the same minimum width, which both clocks sample. Below
+       it the behaviour is not specified and not tested.
+     - none

@@ -278,6 +278,13 @@ reset a fixed number of its own clock edges after the pin falls, and leaves
 it the same number after the pin rises. Other domains first stop taking
 transfers from the domain, then clear their side of each crossing with it.
 
+A reset pin must be held low for at least four periods of its own clock and
+of every clock that receives from its domain: 32 ns for ``rst_sym_n``
+(``clk_sym``, ``clk_eng``), and 160 ns for ``rst_eng_n`` and ``rst_reg_n``
+(``clk_reg``). A shorter pulse is outside the interface. The block then
+leaves every domain in a known state after the next full-width reset, but
+the blocks and errors in flight during the pulse are undefined.
+
 ===============  ====================================  ==========================================
 Reset            During                                After release
 ===============  ====================================  ==========================================
