@@ -9,7 +9,7 @@ include $(ROOT)/flow/flow.mk
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock bench-top bench-pair early model-test fourstate flow-ci check-scripts utilisation signoff clean
+.PHONY: all ci lock bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing ir-sum utilisation signoff clean
 
 all: cx_pair_place
 
@@ -44,6 +44,17 @@ early: cx_pair_place ceroxylon_synth cx_pair_early_views
 
 check-scripts: cx_pair_synth ceroxylon_synth
 	$(ROOT)/scripts/check_withdrawn_macro.py build/flow/cx_pair/synth.v build/flow/ceroxylon/synth.v
+	$(ROOT)/scripts/ir_sum/ir_sum.py --pair tests/cases/ir_sum_pair.json --top tests/cases/ir_sum_top.json
+	! $(ROOT)/scripts/ir_sum/ir_sum.py --pair tests/cases/ir_sum_pair.json --top tests/cases/ir_sum_top_over.json
+
+# LEVELS TOGETHER
+# Flat timing across both levels and the IR drop of both added up, from the
+# outputs of each level's whole sign-off run.
+flat-timing:
+	$(ROOT)/scripts/flat_timing/run.sh
+
+ir-sum:
+	$(ROOT)/scripts/ir_sum/ir_sum.py
 
 # REGIONS AND CLOCKS
 # Utilisation of the block and of each region, and clk_eng latency across
@@ -57,7 +68,7 @@ utilisation: cx_pair_cts ceroxylon_cts
 signoff: cx_pair_gds cx_pair_views ceroxylon_gds
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
-	$(MAKE) utilisation cx_pair_scan_flush fourstate check-scripts
+	$(MAKE) utilisation cx_pair_scan_flush fourstate check-scripts flat-timing ir-sum
 
 clean:
 	rm -rf build/flow build/signoff build/verif
