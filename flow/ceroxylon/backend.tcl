@@ -22,6 +22,8 @@ set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow co
 # height from the nearest free row.
 set legalise_distance {1200 700}
 set hold_margin 0.05
+set strong_trees {eng_reset_n scan_en}      ;# to every flop, the partitions' pins too
+set strong_tree_buffer sg13g2_buf_4
 # Settings and status cross up to 4.3 mm of strip. Unbuffered, the detour of
 # one such net read 1.58 pF and 13.9 ns of wire at global route. The limit
 # sits just below the resizer's optimum for its buffers (1,471 um, RSZ-0065).

@@ -202,7 +202,7 @@ foreach clock $cts_region_clocks {
   lassign [$region_root getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set stage [odb::dbInst_create $block $buffer ${clock}_${early}_delay_$index]
-    set net [odb::dbNet_create $block ${clock}_${early}_delay_$index]
+    set net [odb::dbNet_create $block ${clock}_${early}_delay_${index}_net]
     $net setSigType CLOCK
     [$stage findITerm A] connect $input
     [$stage findITerm X] connect $net
@@ -233,6 +233,7 @@ write_figures cts_tree
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at the fast one in the same pass.
 defer_partition_hold
+strengthen_trees $strong_trees $strong_tree_buffer
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
