@@ -68,7 +68,7 @@ utilisation: cx_pair_cts ceroxylon_cts
 signoff: cx_pair_gds cx_pair_views ceroxylon_gds
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
-	$(MAKE) utilisation cx_pair_scan_flush fourstate check-scripts flat-timing ir-sum
+	$(MAKE) utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing ir-sum
 
 clean:
 	rm -rf build/flow build/signoff build/verif

@@ -54,3 +54,16 @@ ceroxylon_gds: ceroxylon_final cx_pair_gds
 	  -rd width=1200 -rd out=$(CEROXYLON)/routed.png
 
 ceroxylon_backend: ceroxylon_gds ceroxylon_picture
+
+# SCAN FLUSH
+# Every chain of the block from the top's scan ports, the partitions' chains
+# through their instances, and the same run with one link cut, which must
+# fail.
+.PHONY: ceroxylon_scan_flush
+
+ceroxylon_scan_flush: ceroxylon_final cx_pair_final
+	@$(FLOW_ROOT)/scripts/scan_flush/scan_flush.py --netlist $(CEROXYLON)/final.v --chains $(CEROXYLON)/scan_chains.txt \
+	  --partition $(CX_PAIR)/final.v $(CX_PAIR)/scan_chains.txt --work $(CEROXYLON)/scan_flush
+	@$(FLOW_ROOT)/scripts/scan_flush/scan_flush.py --netlist $(CEROXYLON)/final.v --chains $(CEROXYLON)/scan_chains.txt \
+	  --partition $(CX_PAIR)/final.v $(CX_PAIR)/scan_chains.txt --work $(CEROXYLON)/scan_flush_cut \
+	  --cut $(FLOW_ROOT)/tests/cases/scan_flush_top_cut_link.txt --expect-fail

@@ -247,6 +247,81 @@ foreach port $supply_ports {
 }
 
 # SCAN CHAINS
+# The scan stage buffers scan_en and the ports, and repair adds buffers on
+# the links, so both are followed through buffers and inverters. An odd
+# count of inverters on a link or on the enable is a fault.
+proc passes_through {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_inv_} $master]} {
+    return 1
+  }
+  if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+    return 0
+  }
+  return ""
+}
+
+proc output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+proc source_of {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [list [[lindex $bterms 0] getName] $inversions]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list "nothing" $inversions]
+    }
+    set inverts [passes_through $driver]
+    if {$inverts eq ""} {
+      return [list [$driver getName] $inversions]
+    }
+    incr inversions $inverts
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list "nothing" $inversions]
+}
+
+proc loads_of {net} {
+  set found {}
+  set visited {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach bterm [$net getBTerms] {
+      lappend found [list port [$bterm getName] $inversions]
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set inverts [passes_through $inst]
+      if {$inverts eq ""} {
+        lappend found [list pin $term $inversions]
+      } elseif {[output_of $inst] ne "NULL"} {
+        lappend queue [list [output_of $inst] [expr {$inversions + $inverts}]]
+      }
+    }
+  }
+  return $found
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
@@ -256,39 +331,77 @@ foreach inst [$block getInsts] {
 if {![dict size $scan_flops]} {
   lappend notes "no scan flops yet, so the chains were not traced"
 } else {
-  set scan_enable [[$block findBTerm scan_en] getNet]
-  set loose 0
+  set loose {}
+  set sources {}
   dict for {name seen} $scan_flops {
-    if {[[[$block findInst $name] findITerm SCE] getNet] ne $scan_enable} {
-      incr loose
+    set net [[[$block findInst $name] findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+      set source {nothing 0}
+    } elseif {[dict exists $sources $net]} {
+      set source [dict get $sources $net]
+    } else {
+      set source [source_of $net]
+      dict set sources $net $source
+    }
+    lassign $source origin inversions
+    if {$origin ne "scan_en" || $inversions % 2} {
+      lappend loose "$name from $origin through $inversions inverters"
     }
   }
-  judge [expr {$loose == 0}] "scan:enable" "$loose scan flops not on scan_en"
+  judge [expr {![llength $loose]}] "scan:enable" \
+    "[llength $loose] scan flops not enabled by scan_en, first [lindex $loose 0]"
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set end "scan_out\[$chain\]"
     set length 0
     set broken ""
-    while {$net ne $end} {
-      set next ""
-      foreach term [$net getITerms] {
+    while {$broken eq ""} {
+      if {$net eq "NULL"} {
+        set broken "stops after $length flops at an unconnected pin"
+        break
+      }
+      set next {}
+      set done 0
+      foreach load [loads_of $net] {
+        lassign $load kind term inversions
+        if {$kind eq "port"} {
+          if {$term eq $end} {
+            set done 1
+            set last $inversions
+          }
+          continue
+        }
         set pin [[$term getMTerm] getName]
         set inst [$term getInst]
         if {$pin eq "SCD" || ($pin eq "D" && [string match *dll* [[$inst getMaster] getName]])} {
-          set next $inst
-          break
+          lappend next [list $inst $inversions]
         }
       }
-      if {$next eq "" || $length > [dict size $scan_flops]} {
+      if {$done && ![llength $next]} {
+        if {$last % 2} {
+          set broken "the link into $end is inverted"
+        }
+        break
+      }
+      if {![llength $next] || $length > [dict size $scan_flops]} {
         set broken "stops after $length flops at net [$net getName]"
         break
       }
-      if {[dict exists $scan_flops [$next getName]]} {
-        dict incr scan_flops [$next getName]
+      if {[llength $next] + $done > 1} {
+        set broken "forks after $length flops at net [$net getName]"
+        break
+      }
+      lassign [lindex $next 0] inst inversions
+      if {$inversions % 2} {
+        set broken "the link into [$inst getName] is inverted"
+        break
+      }
+      if {[dict exists $scan_flops [$inst getName]]} {
+        dict incr scan_flops [$inst getName]
         incr length
       }
-      set net [[$next findITerm Q] getNet]
+      set net [[$inst findITerm Q] getNet]
     }
     judge [expr {$broken eq ""}] "scan:chain:$chain" $broken
     if {$broken eq ""} {
