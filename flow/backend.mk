@@ -1,7 +1,8 @@
 # CX_PAIR BACK END
 # Read after flow.mk, whose variables it uses. Each stage starts from the
 # database of the one before and reruns only when an input's content changes.
-CX_PAIR_BACKEND := $(CX_PAIR_FLOW)/settings.tcl $(CX_PAIR_FLOW)/backend.tcl $(FLOW_ROOT)/flow/figures.tcl
+CX_PAIR_BACKEND := $(CX_PAIR_FLOW)/settings.tcl $(CX_PAIR_FLOW)/backend.tcl $(CX_PAIR_FLOW)/crossing.tcl \
+  $(FLOW_ROOT)/flow/figures.tcl
 KIT := $(FLOW_ROOT)/build/kit/ihp-sg13g2
 KLAYOUT := klayout -zz
 CX_PAIR_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_2P_64x32_c2.lef

@@ -193,3 +193,37 @@ proc join_fences {} {
   }
   puts "join_fences: $joined cells joined a fence"
 }
+
+# A reset or scan enable reaches every flop through the buffer tree that
+# repair_design builds, mostly of sg13g2_buf_1, whose slew at fanout 8 took
+# about 0.6 ns a stage. Each buffer of the tree below the named ports or nets
+# that is weaker than the given master is swapped for it.
+proc strengthen_trees {names master} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $master]
+  set queue {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet $name]}]
+    if {$net eq "NULL" || $net eq ""} {
+      error "no net named $name"
+    }
+    lappend queue $net
+  }
+  set swapped 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_\d+$} $name]} continue
+      if {[[$inst getMaster] getWidth] < [$strong getWidth]} {
+        $inst swapMaster $strong
+        incr swapped
+      }
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  puts "strengthen_trees: $swapped buffers swapped for $master"
+}

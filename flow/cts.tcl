@@ -34,13 +34,16 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size \
+  -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
 # The branch is taken ahead of the row register's clock gate, at the first
-# net up the tree with room under the fanout limit. A root buffer in the
-# column, level with the middle macros, feeds one buffer beside each macro's
-# clock pins, so that no branch has to cross a macro.
+# net up the tree with room for two more loads under the fanout limit. Two
+# buffers in the column, at the mouths of the bands, feed one buffer beside
+# each macro's clock pins, so that no branch crosses a macro and all four
+# macros see the same number of stages.
 set row_gate ""
 foreach inst [$block getInsts] {
   if {[string match u_store/u_row_gate/* [$inst getName]] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
@@ -59,31 +62,35 @@ proc net_driver {net} {
   return ""
 }
 set branch [[$row_gate findITerm CLK] getNet]
-while {[llength [$branch getITerms]] > $cts_cluster_size && [net_driver $branch] ne ""} {
+while {[llength [$branch getITerms]] > $cts_cluster_size - 1 && [net_driver $branch] ne ""} {
   set branch [[[net_driver $branch] findITerm A] getNet]
 }
 set buffer [$db findMaster $cts_root_buffer]
-set sram_root [odb::dbInst_create $block $buffer sram_clock_root_buffer]
-[$sram_root findITerm A] connect $branch
-set root_net [odb::dbNet_create $block sram_clock_root]
-$root_net setSigType CLOCK
-[$sram_root findITerm X] connect $root_net
-set core [$block getCoreArea]
-set column_left [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
-$sram_root setLocation [expr {$column_left + [ord::microns_to_dbu [expr {$macro_halo + 20}]]}] \
-  [expr {([$core yMin] + [$core yMax]) / 2}]
-$sram_root setPlacementStatus PLACED
+source $root/flow/$design/crossing.tcl
+lassign [middle_macros] column_left middle_bottom middle_top
+set middle [expr {($middle_top + $middle_bottom) / 2}]
+set mouths {}
+foreach side {north south} y [list [expr {$middle_top + [ord::microns_to_dbu 20]}] [expr {$middle_bottom - [ord::microns_to_dbu 20]}]] {
+  set mouth [odb::dbInst_create $block $buffer sram_clock_${side}_buffer]
+  set net [odb::dbNet_create $block sram_clock_$side]
+  $net setSigType CLOCK
+  [$mouth findITerm A] connect $branch
+  [$mouth findITerm X] connect $net
+  $mouth setLocation [expr {$column_left + [ord::microns_to_dbu 30]}] $y
+  $mouth setPlacementStatus PLACED
+  dict set mouths $side $net
+}
 set index 0
 foreach macro $macros {
   set leaf [odb::dbInst_create $block $buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$leaf findITerm A] connect $root_net
-  [$leaf findITerm X] connect $net
-  foreach pin {A_CLK B_CLK} {
-    [$macro findITerm $pin] connect $net
-  }
   set pin [[$macro findITerm A_CLK] getBBox]
+  [$leaf findITerm A] connect [dict get $mouths [expr {[$pin yMin] > $middle ? "north" : "south"}]]
+  [$leaf findITerm X] connect $net
+  foreach pin_name {A_CLK B_CLK} {
+    [$macro findITerm $pin_name] connect $net
+  }
   set outside [expr {[$pin yMin] - [[$macro getBBox] yMin] < [[$macro getBBox] yMax] - [$pin yMax] ? -1 : 1}]
   $leaf setLocation [$pin xMin] [expr {[$pin yMin] + $outside * [ord::microns_to_dbu 15]}]
   $leaf setPlacementStatus PLACED
@@ -92,6 +99,9 @@ foreach macro $macros {
 if {[llength [$sram_clock getITerms]] + [llength [$sram_clock getBTerms]] == 0} {
   odb::dbNet_destroy $sram_clock
 }
+
+# The tree's own nets must not cross the middle macros either.
+split_crossing_nets CLOCK $cts_split_buffer clock_split
 join_fences
 detailed_placement
 
@@ -115,9 +125,12 @@ report_checks -scenes slow -path_delay max -through $read_pins -group_path_count
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at the fast one in the same pass.
+strengthen_trees $strong_trees $strong_tree_buffer
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
 join_fences
 detailed_placement
 check_placement -verbose
@@ -125,6 +138,7 @@ global_connect
 require_supplies
 
 write_db $work/cts.odb
+require_no_crossing {SIGNAL CLOCK}
 
 # FIGURES
 estimate_parasitics -placement

@@ -32,6 +32,8 @@ proc slow_wns {} {
 }
 
 # GLOBAL ROUTE
+source $root/flow/$design/crossing.tcl
+require_no_crossing {SIGNAL CLOCK}
 set congestion [route_globally -congestion_report_file $reports/route_congestion.rpt -verbose]
 if {![llength $congestion]} {
   error "no congestion report in the global route's log"
@@ -50,6 +52,7 @@ if {$overflow == 0 && $first_wns < 0} {
   repair_design
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
+  split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
   join_fences
   detailed_placement
   set congestion [route_globally -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt]
@@ -89,12 +92,10 @@ check_placement -verbose
 
 # DETAILED ROUTE
 proc route_in_detail {} {
-  global reports route_iterations min_routing_layer max_routing_layer
+  global reports route_iterations
   detailed_route \
     -output_drc $reports/route_drc.rpt \
     -output_maze $reports/route_maze.log \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_iterations \
     -verbose 1
 }

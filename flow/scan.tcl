@@ -19,8 +19,9 @@ proc centre {inst} {
 # column, and a few band cells to the far side of the middle macros. Their
 # nets then cross those macros, which block Metal1 to Metal4, so no vertical
 # track is free and the global route overflows there. The accumulator cells
-# move into the column at their own height, 60 um in and spread, because the
-# legaliser pushed half of those set at its west edge back into the strips.
+# move into the south half of the column, 60 um in and spread over 360 um,
+# because the legaliser pushed half of those set at its west edge back into
+# the strips, and a narrow file of them crowded the junction's wires.
 # Band cells return to the edge of their own fence. Placement put some of
 # these cells in the fence that they stood in, which they leave.
 set macro_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
@@ -30,6 +31,7 @@ set macro_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
 }]]
 set column_left [expr {[tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 0}]] + [ord::microns_to_dbu $macro_halo]}]
 set middle [expr {([lindex $macro_boxes 1 2] + [lindex $macro_boxes 2 1]) / 2}]
+set middle_bottom [lindex $macro_boxes 1 1]
 set strays 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -42,8 +44,9 @@ foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL"} {
       [$inst getGroup] removeInst $inst
     }
-    set x [expr {$column_left + [ord::microns_to_dbu [expr {60 + 10 * ($strays % 8)}]]}]
-    $inst setLocation $x [$box yMin]
+    set x [expr {$column_left + [ord::microns_to_dbu [expr {60 + (23 * $strays) % 360}]]}]
+    set y [expr {min([$box yMin], $middle_bottom - [ord::microns_to_dbu [expr {40 + 8 * ($strays % 20)}]])}]
+    $inst setLocation $x $y
     incr strays
   } elseif {([string match u_upper/* $name] && $y < $middle) || ([string match u_lower/* $name] && $y > $middle)} {
     set group [$block findGroup [string range [lindex [split $name /] 0] 2 end]]
@@ -60,49 +63,10 @@ foreach inst [$block getInsts] {
 puts "scan: $strays stray cells moved"
 
 # SPLIT NETS
-# Placement repair left buffers whose loads lie in both bands, so their nets
-# cross the middle macros. The loads beyond the macros move to a buffer of
-# their own in the column, just past the macros on their side.
-set split_buffer [$db findMaster sg13g2_buf_2]
-set north_edge [expr {[lindex $macro_boxes 1 2] + [ord::microns_to_dbu 20]}]
-set south_edge [expr {[lindex $macro_boxes 2 1] - [ord::microns_to_dbu 20]}]
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set driver ""
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } else {
-      lappend loads $term
-    }
-  }
-  if {$driver eq ""} continue
-  lassign [centre [$driver getInst]] x y
-  if {$x >= $column_left} continue
-  set north [expr {$y > $middle}]
-  set far {}
-  foreach term $loads {
-    lassign [centre [$term getInst]] x y
-    if {$x < $column_left && ($y > $middle) != $north} {
-      lappend far $term
-    }
-  }
-  if {![llength $far]} continue
-  set buffer [odb::dbInst_create $block $split_buffer split_buffer_$splits]
-  set output [odb::dbNet_create $block split_$splits]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  foreach term $far {
-    $term disconnect
-    $term connect $output
-  }
-  $buffer setLocation [expr {$column_left + [ord::microns_to_dbu 20]}] [expr {$north ? $south_edge : $north_edge}]
-  $buffer setPlacementStatus PLACED
-  incr splits
-}
-puts "scan: $splits nets split at the middle macros"
+# Placement repair left buffers whose loads lie on both sides of the middle
+# macros.
+source $root/flow/$design/crossing.tcl
+split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
 
 # SYNCHRONISERS
 # A chain must not end on a synchroniser's first stage. The partition has

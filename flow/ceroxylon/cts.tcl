@@ -234,6 +234,7 @@ write_figures cts_tree
 # at the fast one in the same pass.
 defer_partition_hold
 strengthen_trees $strong_trees $strong_tree_buffer
+estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -51,6 +51,7 @@ if {$overflow == 0 && $first_wns < 0} {
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/route_global_first_setup.rpt
   repair_design -max_wire_length $max_wire_length
   strengthen_trees $strong_trees $strong_tree_buffer
+  estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   join_fences

@@ -24,8 +24,6 @@ proc route_in_detail {} {
   detailed_route \
     -output_drc $reports/route_drc.rpt \
     -output_maze $reports/route_maze.log \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_iterations \
     -verbose 1
 }

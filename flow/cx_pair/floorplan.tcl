@@ -98,6 +98,16 @@ lassign [lmap inst $macros {ord::dbu_to_microns [[$inst getBBox] yMax]}] top0 to
 fence upper [list [list $core_left [expr {$top1 + $margin}] $band_right [expr {$bottom0 - $margin}]]] u_upper
 fence lower [list [list $core_left [expr {$top3 + $margin}] $band_right [expr {$bottom2 - $margin}]]] u_lower
 
+# JUNCTION
+# Every net between the upper band and the south half of the column passes
+# the east end of the middle macros, beside macro 1's row register, and the
+# global router overflowed there. The column's first 60 um beside those
+# macros and their pin strips hold no cells, which leaves their tracks to
+# those nets.
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $band_right] [ord::microns_to_dbu [expr {$bottom2 - $margin}]] \
+  [ord::microns_to_dbu [expr {$band_right + $junction_width}]] [ord::microns_to_dbu [expr {$top1 + $margin}]]
+
 # PINS
 source $root/flow/$design/pins.tcl
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -17,6 +17,7 @@ set sram_count 4
 set macro_halo 10.0
 set macro_gap 3.78                          ;# between macros 1 and 2, one row
 set pin_strip 30.0                          ;# along each pin edge, for the row register and update
+set junction_width 60.0                     ;# um of column beside the middle macros
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 
@@ -34,4 +35,4 @@ set supply_pin_pitch 45.6
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.62
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
