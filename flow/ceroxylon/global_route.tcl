@@ -31,6 +31,10 @@ proc slow_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
+proc fast_hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+}
+
 # GLOBAL ROUTE
 set congestion [route_globally -congestion_report_file $reports/route_congestion.rpt -verbose]
 if {![llength $congestion]} {
@@ -42,11 +46,11 @@ set first_wns [slow_wns]
 puts [format "global route: usage %.1f%%, overflow %d, setup WNS %.3f ns" $usage $overflow $first_wns]
 
 # Setup reads worse on global-route parasitics than on placement ones, so a
-# miss here is repaired once, on the routed estimate, and the block is routed
-# again before it is judged. The repair runs outside incremental routing,
-# whose legaliser keeps to 500 sites and 100 rows and failed (DPL-0036) on
-# buffers that the resizer had put over a partition.
-if {$overflow == 0 && $first_wns < 0} {
+# setup or hold miss here is repaired once, on the routed estimate, and the
+# block is routed again before it is judged. The repair runs outside
+# incremental routing, whose legaliser keeps to 500 sites and 100 rows and
+# failed (DPL-0036) on buffers that the resizer had put over a partition.
+if {$overflow == 0 && ($first_wns < 0 || [fast_hold_wns] < 0)} {
   report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/route_global_first_setup.rpt
   repair_design -max_wire_length $max_wire_length
