@@ -8,7 +8,7 @@ KLAYOUT := klayout -zz
 CX_PAIR_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_2P_64x32_c2.lef
 CX_PAIR_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_2P_64x32_c2.gds
 
-.PHONY: cx_pair_scan cx_pair_cts cx_pair_route cx_pair_final cx_pair_gds cx_pair_scan_flush
+.PHONY: cx_pair_scan cx_pair_cts cx_pair_global_route cx_pair_route cx_pair_final cx_pair_gds cx_pair_scan_flush
 
 cx_pair_scan: cx_pair_place
 	@$(STAGE) scan $(CX_PAIR)/scan.odb $(CX_PAIR)/place.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
@@ -20,8 +20,15 @@ cx_pair_cts: cx_pair_scan
 	  $(FLOW_ROOT)/flow/cts.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/cts.tcl
 
-cx_pair_route: cx_pair_cts
-	@$(STAGE) route $(CX_PAIR)/route.odb $(CX_PAIR)/cts.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+# The global route stops the flow on overflow or a setup miss past the limit
+# in the settings, and leaves grt.odb behind either way.
+cx_pair_global_route: cx_pair_cts
+	@$(STAGE) global_route $(CX_PAIR)/grt.odb $(CX_PAIR)/cts.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	  $(FLOW_ROOT)/flow/global_route.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/global_route.tcl
+
+cx_pair_route: cx_pair_global_route
+	@$(STAGE) route $(CX_PAIR)/route.odb $(CX_PAIR)/grt.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
 	  $(FLOW_ROOT)/flow/route.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/route.tcl
 
