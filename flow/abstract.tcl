@@ -9,6 +9,9 @@ set corner [lindex $corners 0]
 
 read_db $work/$::env(FLOW_VIEW_SOURCE).odb
 source $kit/setRC.tcl
+if {$::env(FLOW_VIEW_SOURCE) ni {place scan}} {
+  set ::clock_tree_built 1
+}
 read_constraints $root/constraints/$design.sdc
 estimate_parasitics -placement
 

@@ -61,11 +61,27 @@ CX_PAIR_CORNERS := slow typ fast
 
 cx_pair_views: $(addprefix cx_pair_view_,$(CX_PAIR_CORNERS))
 
+# FLOW VIEWS
+# The top is laid out against views of the partition's global-routed
+# database, which has its clock tree, so that both levels route side by
+# side. Sign-off times the top against the routed partition's views.
+CX_PAIR_FLOW_VIEWS := $(CX_PAIR)/flow_views
+
+.PHONY: cx_pair_flow_views $(addprefix cx_pair_flow_view_,$(CX_PAIR_CORNERS))
+
+cx_pair_flow_views: $(addprefix cx_pair_flow_view_,$(CX_PAIR_CORNERS))
+
+$(addprefix cx_pair_flow_view_,$(CX_PAIR_CORNERS)): cx_pair_flow_view_%: cx_pair_global_route
+	@$(STAGE) flow_view_$* $(CX_PAIR_FLOW_VIEWS)/cx_pair_$*.lib $(CX_PAIR)/grt.odb $(CX_PAIR_SDC) \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
+	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 FLOW_VIEW_SOURCE=grt FLOW_VIEW_DIR=flow_views \
+	  $(OPENROAD) $(FLOW_ROOT)/flow/abstract.tcl
+
 # CEROXYLON
 CEROXYLON := $(FLOW_ROOT)/build/flow/ceroxylon
 CEROXYLON_FLOW := $(FLOW_ROOT)/flow/ceroxylon
 CEROXYLON_SDC := $(FLOW_ROOT)/constraints/ceroxylon.sdc
-CEROXYLON_VIEWS := $(CX_PAIR)/views/cx_pair.lef $(foreach corner,$(CX_PAIR_CORNERS),$(CX_PAIR)/views/cx_pair_$(corner).lib)
+CEROXYLON_VIEWS := $(CX_PAIR_FLOW_VIEWS)/cx_pair.lef $(foreach corner,$(CX_PAIR_CORNERS),$(CX_PAIR_FLOW_VIEWS)/cx_pair_$(corner).lib)
 CEROXYLON_OPENROAD := env FLOW_DESIGN=ceroxylon FLOW_NETLIST=$(CEROXYLON)/synth.v $(OPENROAD)
 
 .PHONY: ceroxylon_synth ceroxylon_floorplan ceroxylon_pdn ceroxylon_place ceroxylon_picture
@@ -74,7 +90,7 @@ ceroxylon_synth: kit
 	@$(STAGE) synth $(CEROXYLON)/synth.v $(KIT_STAMP) @$(CEROXYLON)/synth.files $(CEROXYLON_FLOW)/config.mk -- \
 	  $(FLOW_ROOT)/flow/synth.sh ceroxylon $(FLOW_THREADS)
 
-ceroxylon_floorplan: ceroxylon_synth cx_pair_views
+ceroxylon_floorplan: ceroxylon_synth cx_pair_flow_views
 	@$(STAGE) floorplan $(CEROXYLON)/floorplan.odb $(KIT_STAMP) $(CEROXYLON)/synth.v $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) \
 	  $(STAGE_TCL) $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/pins.tcl $(CEROXYLON_FLOW)/floorplan.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/floorplan.tcl

@@ -2,7 +2,7 @@
 # Read after flow.mk and backend.mk, whose variables it uses. The partition
 # enters by its views and its final GDS.
 CEROXYLON_BACKEND := $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/backend.tcl $(FLOW_ROOT)/flow/figures.tcl
-CEROXYLON_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(CX_PAIR)/views/cx_pair.lef
+CEROXYLON_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(CX_PAIR_FLOW_VIEWS)/cx_pair.lef
 CEROXYLON_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(CX_PAIR)/final.gds
 
 # The tree clocks each partition earlier by the latency in its views. Views

@@ -1,8 +1,8 @@
 # VIEWS
 # The partition enters by the abstract and the timing views that the flow
-# wrote from its own database, one corner per session.
+# wrote from its global-routed database, one corner per session.
 set partition cx_pair
-set partition_views $root/build/flow/$partition/views
+set partition_views $root/build/flow/$partition/flow_views
 set macro_lefs [list $partition_views/$partition.lef]
 set macro_liberty [dict create \
   slow $partition_views/${partition}_slow.lib \
