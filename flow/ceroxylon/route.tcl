@@ -51,15 +51,7 @@ if {[file exists $reports/route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-set length 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    set length [expr {$length + [[$net getWire] getLength]}]
-  }
-}
-estimate_parasitics -global_routing
 write_figures route [dict create \
   router_violations $violations \
   antenna_nets [check_antennas -report_file $reports/route_antennas.rpt] \
-  antenna_rounds $round \
-  wire_length_um [format %.0f [ord::dbu_to_microns $length]]]
+  antenna_rounds $round]
