@@ -416,6 +416,14 @@ south strip   102.06 high      below each partition: its error crossing,
 west end      120 wide         register port, handshake, register file
 ============  ===============  ====================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e371a59. The outline is fixed with it, from the
+52% utilization above: a core of 5,894,033 um2, 4,855 x 1,214 um at 4:1.
+The die as laid out is 4,875 x 1,232 um, since the partitions, channels and
+strips are whole numbers of sites and rows.
+
 Partition
 ---------
 
@@ -430,6 +438,13 @@ staging register, window and update history in its upper half, and the final
 sums, accumulators and output register in its lower half near the south
 pins. Symbols and the block start enter at the north edge. Errors, settings
 and replicas use the south edge.
+
+The macros block Metal1 to Metal4 and Metal5 runs horizontally over them, so
+no net can cross macros 1 and 2 from one band to the other. Every net with
+loads on both sides of them is split at the band mouths, with a buffer in
+the column for the far side, and the column's first 60 um beside the middle
+macros holds no cells, which leaves its tracks to the nets between the upper
+band and the south half of the column.
 
 Routing layers
 --------------

@@ -38,3 +38,49 @@ detours over 1.58 pF. The route stage stops before detailed routing on
 overflow, so the top has no GDS yet. The next changes are to keep the
 partition diodes out of the pin fields, pipeline the settings broadcast,
 and rebuild the views and the tree from the routed partition.
+
+Top to GDS
+==========
+
+The second round took the top to a detailed route. The register block is
+fenced in the west end, the rows beside each partition's pins are kept free
+at placement, the channels hold no rows, long nets are buffered below the
+resizer's optimum length (1,400 um), and the engine reset and scan-enable
+trees are built of ``sg13g2_buf_4``. The top is laid out against views that
+the flow writes from the partition's global-routed database, each corner in
+a session of its own, so that both levels route side by side. Those views
+carry the partition's clock tree: ``rep_data[0]`` leaves 3.54 ns after
+``clk_eng`` at the slow corner, against 0.93 ns in views without the tree.
+
+=================  ======  ======  ================  ==================  ==========
+Stage              Cells   Util.   WNS / TNS (ns)    Hold WNS/TNS (ns)   Overflow
+=================  ======  ======  ================  ==================  ==========
+placement          12,496  0.887   -0.041 / -0.282                       0
+scan               13,208  0.895   -0.161 / -1.124   -0.254 / -284.8
+clock tree         16,286  0.902   -1.103 / -2.627   +0.051 / 0
+global route       16,379  0.902   -0.004 / -0.004   -0.174 / -0.818     0
+final (flow)       16,483  0.902   +0.604 / 0        -0.681 / -29.810
+sign-off           16,483          met               -0.129 (fast)
+=================  ======  ======  ================  ==================  ==========
+
+The first global route read -0.626 ns and the repair that followed took it
+to -0.004 ns. Detailed routing converged to zero violations in 24 minutes
+(5,373, 604 and 457 after the first iterations), and two antenna rounds
+left 2 of 52 nets over the ratio.
+
+In the final stage's figures the hold misses all end at a partition's input
+pins or come from the ``scan_in`` ports. Sign-off, against the routed
+partition's views, keeps 10 endpoints at the fast corner (-0.129 ns,
+``g_bus[1].u_stage/q[13]`` to ``u_pair_b/blk_start``)::
+
+    scan_in[8]                                          -0.681
+    u_reset/u_eng_reset/delay_stage[19]  -> u_pair_a    -0.600
+    g_bus[1].u_stage/q[1]                -> u_pair_b    -0.525
+
+The partition's views ask for 0.65 ns of hold at ``blk_start`` (fast
+corner), its own clock tree less its input path, while the top clocks the
+partition's pin about 0.2 ns after its launching flops. The resizer's hold
+repair at global route inserted 8 buffers for 61 endpoints and estimated
+-0.174 ns. A scripted ECO on the routed database, with the extracted wires,
+found 125 endpoints but inserted nothing, and the stage that would reroute
+its buffers is not part of the flow. The misses stand open.

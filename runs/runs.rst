@@ -6,7 +6,7 @@ Each row is one run that decided something. WNS and TNS are setup at the
 slow corner with 5% OCV and 3% uncertainty; hold is at the fast corner.
 Records: trial synthesis (trial_synthesis.rst), partition floorplan
 (cx_pair_floorplan.rst), partition to clock tree (cx_pair_backend.rst), top
-level to clock tree (ceroxylon_backend.rst).
+level to clock tree and to GDS (ceroxylon_backend.rst).
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,48 @@ level to clock tree (ceroxylon_backend.rst).
      - 66
      - 
      - 
+   * - global route, sixth
+     - cx_pair
+     - global route, stopped on overflow
+     - -1.638
+     - 
+     - 
+     - 37
+     - 
+     - 
+   * - global route, seventh
+     - cx_pair
+     - global route, repaired
+     - -0.247
+     - -0.700
+     - +0.050
+     - 0
+     - 
+     - 
+   * - detailed route
+     - cx_pair
+     - routed, two antenna rounds, sign-off
+     - -1.977
+     - 
+     - met
+     - 
+     - 0
+     - 665,099
+   * - top to global route
+     - ceroxylon
+     - global route, repaired
+     - -0.004
+     - -0.004
+     - -0.174
+     - 0
+     - 
+     - 309,571
+   * - top detailed route
+     - ceroxylon
+     - routed, sign-off
+     - met
+     - 
+     - -0.129
+     - 
+     - 0
+     - 310,137

@@ -51,6 +51,14 @@ input() {
   echo "${replaced[$1]:-$2}"
 }
 
+# The sign-off run names its parasitics by the corner's full name.
+spef_name() {
+  case $1 in
+    slow) echo slow_1p08V_125C.spef ;;
+    fast) echo fast_1p32V_m40C.spef ;;
+  esac
+}
+
 # INPUTS
 command -v sta >/dev/null || fail "sta is not on PATH"
 top_netlist=$(input top_netlist "$top/layout/final.v")
@@ -61,8 +69,8 @@ for file in "$top_netlist" "$pair_netlist" "$sdc" "$kit/lib/sg13g2_stdcell_slow_
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 for corner in slow fast; do
-  for file in "$(input top_${corner}_spef "$top/parasitics/$corner.spef")" \
-      "$(input pair_${corner}_spef "$pair/parasitics/$corner.spef")"; do
+  for file in "$(input top_${corner}_spef "$top/parasitics/$(spef_name $corner)")" \
+      "$(input pair_${corner}_spef "$pair/parasitics/$(spef_name $corner)")"; do
     [ -s "$file" ] || fail "$file is missing or empty"
   done
 done
@@ -77,8 +85,8 @@ for corner in slow fast; do
   rm -f "$report" "$log"
   FLAT_CORNER=$corner FLAT_KIT=$kit FLAT_SDC=$sdc FLAT_REPORT=$report \
   FLAT_TOP_NETLIST=$top_netlist FLAT_PAIR_NETLIST=$pair_netlist \
-  FLAT_TOP_SPEF=$(input top_${corner}_spef "$top/parasitics/$corner.spef") \
-  FLAT_PAIR_SPEF=$(input pair_${corner}_spef "$pair/parasitics/$corner.spef") \
+  FLAT_TOP_SPEF=$(input top_${corner}_spef "$top/parasitics/$(spef_name $corner)") \
+  FLAT_PAIR_SPEF=$(input pair_${corner}_spef "$pair/parasitics/$(spef_name $corner)") \
     timeout 3600 sta -no_init -threads $threads -exit scripts/flat_timing/flat_timing.tcl >"$log" 2>&1
   status=$?
   check=$(case $corner in slow) echo setup ;; fast) echo hold ;; esac)

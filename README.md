@@ -11,57 +11,81 @@ symbol FIFO and bus, block sequencing, the error and replica crossings and
 the register port. The design is closed on IHP SG13G2 at 137.5 MHz in a
 strip four times as long as it is wide.
 
-![placed partition](runs/cx_pair_placed.png)
+![routed partition](runs/cx_pair_routed.png)
+
+![routed top](runs/ceroxylon_routed.png)
 
 ## Targets and results
 
-Figures come from the runs named in runs/ on commit 3dc198b (the RTL is
-unchanged since e371a59). Setup is at the slow corner with 5% OCV and 3%
-uncertainty, hold at the fast corner.
+Figures come from the flow runs named in runs/ on commit fff55e6 and from
+the `signoff run` of both levels on that tree. The RTL is frozen at
+e371a59. Setup is at the slow corner with 5% OCV and 3% uncertainty, hold
+at the fast corner.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition WNS +0.254 ns placed, -0.007 ns after the clock tree; top +0.128 ns placed, +0.223 ns after the tree | flow stages, runs/runs.rst |
-| Hold | 50 ps uncertainty, fast corner | partition +0.049 ns, top +0.052 ns after the tree | flow stages |
+| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition: sign-off setup -1.977 ns (37 endpoints, `half_sum` to the accumulators); top met in sign-off | signoff slack, runs/runs.rst |
+| Hold | 50 ps uncertainty, fast corner | partition met in sign-off; top -0.129 ns in sign-off (10 endpoints at partition inputs) | signoff slack |
 | Throughput | one block per 16 engine cycles | 16 (every block processed at 16.02 cycles available) | bench `back_to_back` |
 | Replica latency | exactly 52 symbol periods | 52 | bench `workload` |
 | Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact, closed loop | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
 | Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check |
-| Cells | 17,000 a partition, 9,000 top | 34,728 a partition, 9,371 top (synthesis, ABC buffers removed) | trial synthesis |
-| Outline | 4:1 at 52% | 4,875 x 1,232 um; partition 1,171.2 x 1,081.08 um | trial synthesis |
+| Cells | 17,000 a partition, 9,000 top | 43,272 a partition and 16,483 top after routing (34,728 and 9,371 at synthesis) | final stages |
+| Outline | 4:1 at 52%, fixed at RTL freeze | core 5,894,033 um2, 4,855 x 1,214 um from 52%; die laid out 4,875 x 1,232 um | specification, First sizes |
 | Channels | at most 30 um | 20.16 um | top floorplan |
-| Routing layers | partition Metal1-5, top to TopMetal1 | set in the flow and held by the floorplan check | floorplan check |
-| Global route | no overflow | partition 26 at best (280 first), top 66 | flow stages |
-| Static IR drop | under 3% (1.5% + 1.4%) | not measured | |
-| DRC and LVS | clean | not reached | |
-| Coverage | 90% of lines and branches | 100% and 100% (two points excluded) | signoff coverage |
+| Routing layers | partition Metal1-5, top to TopMetal1 | as specified, held by the floorplan check | floorplan check |
+| Global route | no overflow | 0 at both levels | global route stages |
+| Detailed route | clean | 0 router violations at both levels; antennas 0 partition, 2 top | route stages |
+| Static IR drop | under 3% (1.5% + 1.4%) | top VDD 1.796% against its 1.4% share; partition not ready at landing | signoff ir, scripts/ir_sum |
+| DRC and LVS | clean | DRC running at landing; LVS: partition one VDD-VSS short, top 3 opens and 11 wires touching the partition's edge | signoff drc, lvs |
+| Coverage | 90% of lines and branches | 100% and 100% (two points excluded), in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19; partition 26 and 19 | signoff mutants |
+
 
 ## Status
 
-The design is not signed off. The RTL, model and testbench are complete for
-the specification, and both levels are placed, scan-stitched and clock-tree
-synthesized at 137.5 MHz. Closed:
+The design is not signed off. Both levels reach GDS: the partition and the
+top are routed with no router violation, and `signoff run` was started
+whole at both levels on those layouts. Its results at landing, and every
+miss, stand in signoff/pending.
 
-- specification, interface and review table (doc/), with three short-pulse
-  reset cases left open there;
+Closed:
+
+- specification, interface and review table (doc/), every review case
+  closed, the short reset pulses by the interface's minimum reset width;
+- RTL freeze at e371a59, and the outline that 52% gives (specification,
+  First sizes and RTL freeze);
 - bench, coverage and mutants at both levels, the model's convergence test
   and the four-state check, all in CI;
-- placement of both levels within 5% of the period, full scan and clock
-  trees at both levels.
+- full scan at both levels (4 chains in each partition, 3 at the top), and
+  the scan flush of the routed netlists at both levels, which fails on a cut
+  link at each level;
+- global routing without overflow and detailed routing without violations
+  at both levels, GDS of both, the partition's antennas clean;
+- sign-off at both levels: equivalence, RTL checks, crossings, placement,
+  grid, corners and coverage pass; the partition's macros and hold pass.
 
-Open, each in signoff/pending:
+Open, each in signoff/pending with its figure:
 
-- global routing overflows at both levels (partition 26 at best, where nets
-  cross the middle macros; top 66 in the pin fields below partitions a and
-  b), so neither
-  level is detail-routed and there is no GDS, DRC, LVS, IR drop or whole
-  sign-off run;
-- the top's regional clock trees spread arrivals from 0.90 to 2.80 ns;
-- the scan flush, flat timing and IR-sum scripts have no routed netlist to
-  run on;
-- RTL freeze is not declared.
+- partition setup -1.977 ns and capacitance on the `half_sum` nets into
+  the accumulators, which the global route underestimated;
+- top hold misses at the partitions' inputs (-0.129 ns), which no repair on
+  the routed wires reaches yet;
+- three top nets left open by the second antenna round, two antenna nets,
+  and top wires that touch the partition's edge, since the top was routed
+  against the global-routed partition's abstract;
+- top IR drop 1.796% against its 1.4% share; slew and capacitance misses
+  at both levels; a VDD-VSS short in the partition;
+- gate-level runs of the top's synthesized netlist stop on the partition's
+  pending-write assertion, not yet diagnosed;
+- DRC, and the partition's power, IR and gate-level results, which were
+  still running at landing; flat timing, which fails on the three open
+  nets, and the IR sum, which waits for the partition's figure.
+
+The top is laid out against timing views that the flow writes from the
+partition's global-routed database, so that both levels route side by
+side. Sign-off times the top against the routed partition's views.
 
 ## Use
 
@@ -73,11 +97,16 @@ It needs the tools of the machine image: `signoff` (the project's sign-off
 command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 read_slang, Verilator, Icarus Verilog 13, KLayout, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `make ci` runs the locked-limit comparison, the model's
-convergence test, the four-state check, signoff's design, bench and mutant
-checks of the top, the partition's flow through global placement with its
-floorplan and withdrawn-macro checks, and signoff's early checks of both
-levels. `make signoff` rebuilds every level and runs the whole sign-off; it
-takes hours and runs outside CI.
+convergence test, the four-state check, signoff's design, bench, mutant and
+coverage checks of both levels, the partition's flow through global
+placement with its floorplan and withdrawn-macro checks, the IR-sum script
+on its pass and fail cases, and signoff's early checks of both levels.
+
+`make signoff` rebuilds every level from a clean checkout to GDS, runs
+`signoff run` whole at both levels, then the project's own scripts: the scan
+flush at both levels, flat timing, the IR sum, utilisation and clock
+latency across levels, the four-state check and the withdrawn-macro check.
+It takes hours and runs outside CI.
 
 | Folder | Contents |
 | --- | --- |
