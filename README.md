@@ -64,7 +64,8 @@ Closed:
 - global routing without overflow and detailed routing without violations
   at both levels, GDS of both, the partition's antennas clean;
 - sign-off at both levels: equivalence, RTL checks, crossings, placement,
-  grid, corners and coverage pass; the partition's macros and hold pass.
+  grid, corners and coverage pass; the partition's macros, power and hold
+  pass, and the top's mutants.
 
 Open, each in signoff/pending with its figure:
 
@@ -76,11 +77,13 @@ Open, each in signoff/pending with its figure:
   and top wires that touch the partition's edge, since the top was routed
   against the global-routed partition's abstract;
 - top IR drop 1.796% against its 1.4% share; slew and capacitance misses
-  at both levels; a VDD-VSS short in the partition;
+  at both levels;
 - gate-level runs of the top's synthesized netlist stop on the partition's
   pending-write assertion, not yet diagnosed;
-- DRC, and the partition's power, IR and gate-level results, which were
-  still running at landing; flat timing, which fails on the three open
+- VDD-VSS shorts in the partition, one on Metal5 in its grid (routing
+  check) and one at a cell on the north edge (LVS);
+- DRC at both levels and the partition's IR and gate-level results, which
+  were still running at landing; flat timing, which fails on the three open
   nets, and the IR sum, which waits for the partition's figure.
 
 The top is laid out against timing views that the flow writes from the
