@@ -37,8 +37,8 @@ at the fast corner.
 | Routing layers | partition Metal1-5, top to TopMetal1 | as specified, held by the floorplan check | floorplan check |
 | Global route | no overflow | 0 at both levels | global route stages |
 | Detailed route | clean | 0 router violations at both levels; antennas 0 partition, 2 top | route stages |
-| Static IR drop | under 3% (1.5% + 1.4%) | top VDD 1.796% against its 1.4% share; partition not ready at landing | signoff ir, scripts/ir_sum |
-| DRC and LVS | clean | DRC running at landing; LVS: partition one VDD-VSS short, top 3 opens and 11 wires touching the partition's edge | signoff drc, lvs |
+| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.595%, VSS 0.143%; top VDD 1.796% against its 1.4% share; 2.391% together, added by hand (the IR-sum script waits for the top's report) | signoff ir |
+| DRC and LVS | clean | partition DRC: 1,002 markers (M5.b, TopVia1 width and space in the grid); top DRC running at landing; LVS: partition one VDD-VSS short, top 3 opens and 11 wires touching the partition's edge | signoff drc, lvs |
 | Coverage | 90% of lines and branches | 100% and 100% (two points excluded), in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19; partition 26 and 19 | signoff mutants |
 
@@ -82,9 +82,17 @@ Open, each in signoff/pending with its figure:
   pending-write assertion, not yet diagnosed;
 - VDD-VSS shorts in the partition, one on Metal5 in its grid (routing
   check) and one at a cell on the north edge (LVS);
-- DRC at both levels and the partition's IR and gate-level results, which
-  were still running at landing; flat timing, which fails on the three open
-  nets, and the IR sum, which waits for the partition's figure.
+- the partition's DRC markers in its grid (Metal5 spacing, TopVia1 width
+  and space), its clock port skew (0.630 ns) and clock slew, and gate-level
+  runs of its synthesized netlist, which stop on the replica-alignment
+  assertion;
+- the top's DRC, still running at landing; flat timing, which fails on the
+  three open nets; the IR sum, which waits for the top's report; and the
+  recorded whole run (`--record`) at both levels.
+
+The partition's whole run ended SIGNOFF FAIL: its misses, and pending rows
+that had gone stale by the time it started, which the landed pending file
+no longer has.
 
 The top is laid out against timing views that the flow writes from the
 partition's global-routed database, so that both levels route side by
