@@ -8,7 +8,7 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 
 read_db $work/$::env(FLOW_VIEW_SOURCE).odb
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 if {$::env(FLOW_VIEW_SOURCE) ni {place scan}} {
   set ::clock_tree_built 1
 }

@@ -4,7 +4,7 @@ source $root/flow/figures.tcl
 set db [ord::get_db]
 
 read_db $work/scan.odb
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 set_dont_use $dont_use
 read_constraints $root/constraints/$design.sdc
 
@@ -102,6 +102,34 @@ if {[llength [$sram_clock getITerms]] + [llength [$sram_clock getBTerms]] == 0} 
 
 # The tree's own nets must not cross the middle macros either.
 split_crossing_nets CLOCK $cts_split_buffer clock_split
+
+# A split buffer stands at the band's mouth, up to 700 um from its loads,
+# which broke the 150 ps clock slew limit at the row register. Loads farther
+# than 150 um get one more buffer at their centre.
+set far_limit [ord::microns_to_dbu 150]
+foreach inst [$block getInsts] {
+  if {![string match clock_split_* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {![llength $loads]} continue
+  set xs [lmap term $loads {lindex [inst_centre [$term getInst]] 0}]
+  set ys [lmap term $loads {lindex [inst_centre [$term getInst]] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [inst_centre $inst] split_x split_y
+  if {abs($x - $split_x) + abs($y - $split_y) < $far_limit} continue
+  set far [odb::dbInst_create $block $buffer [$inst getName]_far]
+  set net [odb::dbNet_create $block [$inst getName]_far_net]
+  $net setSigType CLOCK
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  [$far findITerm A] connect $output
+  [$far findITerm X] connect $net
+  $far setLocation $x $y
+  $far setPlacementStatus PLACED
+}
 join_fences
 detailed_placement
 

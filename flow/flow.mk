@@ -6,7 +6,7 @@ FLOW_THREADS := 8
 OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 STAGE := $(FLOW_ROOT)/flow/stage.sh
 KIT_STAMP := $(FLOW_ROOT)/build/kit/ihp-sg13g2.sha256
-STAGE_TCL := $(FLOW_ROOT)/flow/common.tcl
+STAGE_TCL := $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/flow/rc.tcl
 
 .PHONY: kit
 kit:

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $work/pdn.odb
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 set_dont_use $dont_use
 read_constraints $root/constraints/$design.sdc
 require_constrained $reports/place_check_setup.txt

@@ -9,7 +9,7 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 
 read_db $work/final.odb
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
 define_process_corner -ext_model_index 0 nominal

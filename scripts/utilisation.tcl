@@ -40,7 +40,7 @@ set sram_count 16
 set clock clk_eng
 set clock_period 7.272
 set cell_liberty $root/build/kit/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set rc_setup $root/build/kit/ihp-sg13g2/setRC.tcl
+set rc_setup $root/flow/rc.tcl
 
 # Cells that the flow adds after synthesis, matched on their names at the
 # top of the hierarchy. Tie cells count as added too, because the flow

@@ -3,7 +3,7 @@ source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
 
 read_db $work/grt.odb
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc

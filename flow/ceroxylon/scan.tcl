@@ -3,7 +3,7 @@ source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
 
 read_db $work/place.odb
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 set_dont_use $dont_use
 
 set db [ord::get_db]

@@ -14,7 +14,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_gate_cluster_size 4                 ;# clock gates, which the builder takes for macros
 set cts_gate_cluster_diameter 100           ;# um, so that no cluster spans both bands
-set cts_split_buffer sg13g2_buf_4
+set cts_split_buffer sg13g2_buf_8
 set strong_trees {rst_eng_n scan_en}
 set strong_tree_buffer sg13g2_buf_4
 set hold_margin 0.05

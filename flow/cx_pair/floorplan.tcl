@@ -8,7 +8,7 @@ foreach lef $macro_lefs {
 }
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
-source $kit/setRC.tcl
+source $root/flow/rc.tcl
 set_dont_use $dont_use
 
 read_constraints $root/constraints/$design.sdc

@@ -34,10 +34,12 @@ add_pdn_connect -grid sram -layers [list $strap_layer $supply_pin_layer]
 # Metal5 straps run across the whole block under the TopMetal1 straps. In
 # the core grid they stopped pdngen with channels it could not repair
 # (PDN-0179), so they form a grid of their own. The rails and these straps
-# are parallel and meet only through TopMetal1.
+# are parallel and meet only through TopMetal1. Each strap lies midway
+# between two rails, since a strap over a rail touched the Metal5 pad of the
+# rail's stacked via (a VDD to VSS short, and M5.b and TopVia1 markers).
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer $strap_layer -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 2.0}]
+  -offset $strap_offset
 add_pdn_connect -grid straps -layers [list $strap_layer $supply_pin_layer]
 
 pdngen

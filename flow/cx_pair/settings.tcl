@@ -25,7 +25,8 @@ set pin_layers_horizontal {Metal3}
 set rail_width 0.44
 set strap_layer Metal5
 set strap_width 2.2
-set strap_pitch 40.0
+set strap_pitch 37.8                        ;# ten rows
+set strap_offset 20.79                      ;# centres midway between two rails
 set macro_strap_pitch 10.0
 set supply_pin_layer TopMetal1
 set supply_pin_width 2.2
