@@ -962,9 +962,14 @@ module ceroxylon_tb;
   // RESETS
   // Every pin is held low long enough for its whole synchronizer to fill, so
   // the start does not depend on the initial state of the reset flops.
+  // Assertions stay off until the engine reset has acted. The engine enters
+  // reset 22 of its own edges after the pin falls, and until then its flops,
+  // the internal reset among them, hold their power-up values.
   task automatic power_up();
+    $assertoff;
     repeat (40)
       @(negedge clk_eng);
+    $asserton;
     rst_eng_n = 1'b1;
     up_min = $realtime + 39.0 * eng_period;
     up_max = $realtime + 40.0 * eng_period;
