@@ -156,7 +156,7 @@ report_checks -scenes slow -path_delay max -through $read_pins -group_path_count
 strengthen_trees $strong_trees $strong_tree_buffer
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
 join_fences

@@ -50,7 +50,7 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clo
 if {$overflow == 0 && $first_wns < 0} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
   join_fences

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $root/flow/partition_lef.tcl
 
 # One session writes the views of one corner, named in FLOW_CORNERS, so that
 # no view takes another corner's delays. The constraints then leave out the
@@ -20,5 +21,5 @@ set views $work/views
 file mkdir $views
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_partition_lef $views/$design.lef
 }

@@ -28,6 +28,33 @@ add_pdn_connect -grid partition -layers [list $strap_layer $supply_layer]
 
 pdngen
 
+# RAILS BESIDE THE PARTITIONS
+# The TopMetal1 straps over the strips stop about 6.8 um from a partition's
+# edge, so the VDD rail of the row nearest it is joined only in the channels
+# and read 1.8% of drop. That row takes no cells above or below a partition.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} continue
+  set box [$inst getBBox]
+  set above ""
+  set below ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {[$row_box yMin] >= [$box yMax] && ($above eq "" || [$row_box yMin] < [lindex $above 1])} {
+      set above [list [$row_box yMin] [$row_box yMin] [$row_box yMax]]
+    }
+    if {[$row_box yMax] <= [$box yMin] && ($below eq "" || [$row_box yMax] > [lindex $below 1])} {
+      set below [list [$row_box yMin] [$row_box yMax] [$row_box yMax]]
+    }
+  }
+  foreach side [list $above $below] {
+    if {$side eq ""} continue
+    lassign $side y0 - y1
+    odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1
+  }
+}
+
 # CHECKS
 require_supplies
 

@@ -19,6 +19,13 @@ set strong_trees {rst_eng_n scan_en}
 set strong_tree_buffer sg13g2_buf_4
 set hold_margin 0.05
 
+# Setup read 1.0 ns worse on the global route's wires than on placement's
+# estimate after the tree, and the hold buffers, legalisation and antenna
+# diodes that follow the repair at global route took another 0.8 ns. Both
+# repairs keep a margin for what comes after them.
+set cts_setup_margin 0.6
+set route_setup_margin 0.3
+
 # GLOBAL ROUTE
 set route_wns_limit -0.3
 set antenna_cell sg13g2_antennanp
