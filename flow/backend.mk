@@ -29,7 +29,7 @@ cx_pair_global_route: cx_pair_cts
 
 cx_pair_route: cx_pair_global_route
 	@$(STAGE) route $(CX_PAIR)/route.odb $(CX_PAIR)/grt.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
-	  $(FLOW_ROOT)/flow/route.tcl -- \
+	  $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/route.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/route.tcl
 
 cx_pair_final: cx_pair_route

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
+source $root/flow/detailed_route.tcl
 
 read_db $work/grt.odb
 source $root/flow/rc.tcl
@@ -8,6 +9,9 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # FILL
 filler_placement $fill_cells
@@ -15,48 +19,15 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-proc route_in_detail {} {
-  global reports route_iterations
-  detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -output_maze $reports/route_maze.log \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-}
-route_in_detail
+route_in_detail route
 write_db $work/route.odb
 
 # ANTENNAS
-# A diode that the routed nets still need takes the place of fill. Every
-# other cell is locked while the diodes are legalised: a round that let the
-# legaliser move routed cells stopped the router on open nets (DRT-0206). A
-# round that fails leaves the first route in route.odb.
-proc antenna_round {} {
-  global antenna_cell antenna_ratio_margin fill_cells
-  set block [ord::get_db_block]
-  remove_fillers
-  set before [lmap inst [$block getInsts] {$inst getName}]
-  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] in $before} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  join_fences
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement $fill_cells
-  global_connect
-  route_in_detail
-}
+# A round that fails leaves the first route in route.odb.
 set round 0
 set antenna_failure ""
 while {[check_antennas] > 0 && $round < $antenna_route_rounds} {
-  if {[catch antenna_round message]} {
+  if {[catch {antenna_round route} message]} {
     set antenna_failure $message
     break
   }
@@ -70,13 +41,7 @@ if {$antenna_failure ne ""} {
 }
 
 # FIGURES
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
 write_figures route [dict create \
-  router_violations $violations \
+  router_violations [router_violations route] \
   antenna_nets [check_antennas -report_file $reports/route_antennas.rpt] \
   antenna_rounds $round]

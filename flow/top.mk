@@ -32,7 +32,7 @@ ceroxylon_global_route: ceroxylon_cts
 
 ceroxylon_route: ceroxylon_global_route
 	@$(STAGE) route $(CEROXYLON)/route.odb $(CEROXYLON)/grt.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
-	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/route.tcl -- \
+	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(CEROXYLON_FLOW)/route.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/route.tcl
 
 ceroxylon_final: ceroxylon_route
