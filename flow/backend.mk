@@ -8,7 +8,7 @@ KLAYOUT := klayout -zz
 CX_PAIR_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_2P_64x32_c2.lef
 CX_PAIR_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_2P_64x32_c2.gds
 
-.PHONY: cx_pair_scan cx_pair_cts cx_pair_global_route cx_pair_route cx_pair_final cx_pair_gds cx_pair_scan_flush
+.PHONY: cx_pair_scan cx_pair_cts cx_pair_global_route cx_pair_route cx_pair_eco cx_pair_final cx_pair_gds cx_pair_scan_flush
 
 cx_pair_scan: cx_pair_place
 	@$(STAGE) scan $(CX_PAIR)/scan.odb $(CX_PAIR)/place.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
@@ -32,9 +32,20 @@ cx_pair_route: cx_pair_global_route
 	  $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/route.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/route.tcl
 
-cx_pair_final: cx_pair_route
-	@$(STAGE) final $(CX_PAIR)/final.odb $(CX_PAIR)/route.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
-	  $(FLOW_ROOT)/flow/finish.tcl -- \
+# ECO
+# Repair on the extracted wires of the routed database. The extraction runs
+# in a session of its own, since it rewrites the wires that it reads.
+cx_pair_eco: cx_pair_route
+	@$(STAGE) route_parasitics $(CX_PAIR)/route_slow.spef $(CX_PAIR)/route.odb $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/extract.tcl -- \
+	  env FLOW_EXTRACT_SOURCE=route $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/extract.tcl
+	@$(STAGE) eco $(CX_PAIR)/eco.odb $(CX_PAIR)/route.odb $(CX_PAIR)/route_slow.spef $(CX_PAIR)/route_fast.spef \
+	  $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
+
+cx_pair_final: cx_pair_eco
+	@$(STAGE) final $(CX_PAIR)/final.odb $(CX_PAIR)/eco.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 
 # GDS AND PICTURE

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
+source $root/flow/parasitics.tcl
 
-read_db $work/route.odb
+read_db $work/eco.odb
 source $root/flow/rc.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
@@ -31,6 +32,8 @@ write_def $work/final.def
 write_verilog -remove_cells $fill_cells $work/final.v
 
 # FIGURES
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# Extraction alone leaves the timer without any wire load, so the
+# extracted wires reach it through the SPEF of each corner.
+write_parasitics final
+read_parasitics final
 write_figures final [dict create antenna_nets $antennas parasitics extracted]

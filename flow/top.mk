@@ -9,7 +9,7 @@ CEROXYLON_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(CX_PAIR)/final.gds
 # of a partition without a tree have none to give: set this to none then.
 CEROXYLON_PARTITION_LATENCY ?= views
 
-.PHONY: ceroxylon_scan ceroxylon_cts ceroxylon_global_route ceroxylon_route ceroxylon_final ceroxylon_gds ceroxylon_backend
+.PHONY: ceroxylon_scan ceroxylon_cts ceroxylon_global_route ceroxylon_route ceroxylon_eco ceroxylon_final ceroxylon_gds ceroxylon_backend
 
 ceroxylon_scan: ceroxylon_place
 	@$(STAGE) scan $(CEROXYLON)/scan.odb $(CEROXYLON)/place.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
@@ -35,10 +35,25 @@ ceroxylon_route: ceroxylon_global_route
 	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(CEROXYLON_FLOW)/route.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/route.tcl
 
-ceroxylon_final: ceroxylon_route
-	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/route.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
-	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/finish.tcl -- \
-	  $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
+# ECO
+# From here on the top is timed against the routed partition's views, as
+# sign-off times it. The extraction runs in a session of its own, since it
+# rewrites the wires that it reads.
+CEROXYLON_ROUTED_VIEWS := $(foreach corner,$(CX_PAIR_CORNERS),$(CX_PAIR)/views/cx_pair_$(corner).lib)
+
+ceroxylon_eco: ceroxylon_route cx_pair_views
+	@$(STAGE) route_parasitics $(CEROXYLON)/route_slow.spef $(CEROXYLON)/route.odb $(CEROXYLON_VIEWS) $(STAGE_TCL) \
+	  $(CEROXYLON_FLOW)/settings.tcl $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/extract.tcl -- \
+	  env FLOW_EXTRACT_SOURCE=route $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/extract.tcl
+	@$(STAGE) eco $(CEROXYLON)/eco.odb $(CEROXYLON)/route.odb $(CEROXYLON)/route_slow.spef $(CEROXYLON)/route_fast.spef \
+	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
+	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
+
+ceroxylon_final: ceroxylon_eco
+	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/eco.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
+	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 
 # GDS AND PICTURE
 # The partition's own GDS replaces its abstract in the stream.

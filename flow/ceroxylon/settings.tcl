@@ -1,8 +1,13 @@
 # VIEWS
 # The partition enters by the abstract and the timing views that the flow
-# wrote from its global-routed database, one corner per session.
+# wrote from its global-routed database, one corner per session. The ECO
+# repairs against the routed partition's views (FLOW_PARTITION_VIEWS views),
+# which sign-off reads.
 set partition cx_pair
 set partition_views $root/build/flow/$partition/flow_views
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+  set partition_views $root/build/flow/$partition/$::env(FLOW_PARTITION_VIEWS)
+}
 set macro_lefs [list $partition_views/$partition.lef]
 set macro_liberty [dict create \
   slow $partition_views/${partition}_slow.lib \

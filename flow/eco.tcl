@@ -1,0 +1,145 @@
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/$design/backend.tcl
+source $root/flow/figures.tcl
+source $root/flow/detailed_route.tcl
+source $root/flow/parasitics.tcl
+set started [clock seconds]
+
+read_db $work/route.odb
+source $root/flow/rc.tcl
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints $root/constraints/$design.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ROUTED WIRES
+# The wires of route.odb are extracted in a session of their own, so that
+# this one keeps the router's patches.
+read_parasitics route
+
+# Drivers whose nets are only partly extracted, as STA pins. Such a net
+# has a load that its wires do not reach. Cells named after a net of a
+# module (clock buffers such as clkbuf_0_u_store/row_clk) hold a slash that
+# the SPEF writer leaves unescaped, so their pins find no wire and are left
+# out of the count.
+proc open_drivers {} {
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) partially unannotated drivers\.} $log -> count]} {
+    error "no count of partly annotated drivers in the annotation report"
+  }
+  set section [string range $log [string first "partially unannotated drivers" $log] end]
+  set listed 0
+  set loads [dict create]
+  foreach line [lrange [split $section \n] 1 end] {
+    if {[regexp {^ (\S+)$} $line -> driver]} {
+      incr listed
+    } elseif {[regexp {^  (\S+)$} $line -> load] && ![string match {*\\/*} $load]} {
+      dict lappend loads $driver $load
+    }
+  }
+  if {$listed != $count} {
+    error "annotation report lists $listed of $count partly annotated drivers"
+  }
+  return [dict keys $loads]
+}
+
+proc electrical_figures {} {
+  return [dict create \
+    max_slew_violations [sta::max_slew_violation_count] \
+    max_cap_violations [sta::max_capacitance_violation_count] \
+    setup_endpoints_failing [sta::endpoint_violation_count max] \
+    hold_endpoints_failing [sta::endpoint_violation_count min]]
+}
+
+# BEFORE
+set open_before [open_drivers]
+write_figures eco_before [dict merge [electrical_figures] [dict create open_nets [llength $open_before]]]
+set file [open $reports/eco_before_figures.txt]
+set before [read $file]
+close $file
+
+# REPAIR
+remove_fillers
+set state [layout_state]
+global_route -start_incremental
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set repair_minutes [expr {([clock seconds] - $started) / 60.0}]
+if {[catch {legalise_new_cells $state} message]} {
+  puts "eco: legalising with every other cell locked failed ($message), again with cells within 20 um free"
+  legalise_new_cells $state 20
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# REROUTE
+# Every net whose pins changed or moved loses its wires, and so does each
+# net that the extraction found open.
+set rerouted [changed_nets $state]
+set block [ord::get_db_block]
+foreach name $open_before {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 $slash-1]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $name 0 $slash-1]]]
+  }
+  if {$slash < 0 || $inst eq "NULL"} {
+    error "no cell for the open net at $name"
+  }
+  lappend rerouted [[$inst findITerm [string range $name $slash+1 end]] getNet]
+}
+set destroyed [destroy_wires $rerouted]
+global_route -end_incremental
+puts "eco: wires of $destroyed nets routed again"
+set routing_started [clock seconds]
+route_in_detail eco
+
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_route_rounds} {
+  antenna_round eco
+  incr round
+}
+set route_minutes [expr {([clock seconds] - $routing_started) / 60.0}]
+
+# CHECKS
+set violations [router_violations eco]
+if {$violations} {
+  error "detailed routing left $violations violations, see $reports/eco_drc.rpt"
+}
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+write_db $work/eco_unchecked.odb
+
+# AFTER
+# The database is written before extraction rewrites the wires, and takes
+# its final name once the extracted wires reach every pin.
+write_parasitics eco
+read_parasitics eco
+set open_after [open_drivers]
+if {[llength $open_after]} {
+  error "[llength $open_after] nets are open after the ECO, first at [lindex $open_after 0]"
+}
+set after [electrical_figures]
+dict for {key value} $before {
+  dict set after ${key}_before $value
+}
+write_figures eco [dict merge $after [dict create \
+  open_nets 0 \
+  nets_rerouted $destroyed \
+  router_violations $violations \
+  antenna_nets $antennas \
+  antenna_rounds $round \
+  repair_minutes [format %.1f $repair_minutes] \
+  route_minutes [format %.1f $route_minutes] \
+  eco_minutes [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]]
+file rename -force $work/eco_unchecked.odb $work/eco.odb
