@@ -6,7 +6,8 @@ Each row is one run that decided something. WNS and TNS are setup at the
 slow corner with 5% OCV and 3% uncertainty; hold is at the fast corner.
 Records: trial synthesis (trial_synthesis.rst), partition floorplan
 (cx_pair_floorplan.rst), partition to clock tree (cx_pair_backend.rst), top
-level to clock tree and to GDS (ceroxylon_backend.rst).
+level to clock tree and to GDS (ceroxylon_backend.rst), ECO on the routed
+wires of both levels (eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,21 @@ level to clock tree and to GDS (ceroxylon_backend.rst).
      - 
      - 0
      - 310,137
+   * - ECO on route.odb
+     - cx_pair
+     - ECO routed, one antenna round
+     - -1.302
+     - -6.297
+     - +0.046
+     - 
+     - 0
+     - 666,019
+   * - ECO on route.odb
+     - ceroxylon
+     - ECO routed, two antenna rounds
+     - +0.300
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 310,658
