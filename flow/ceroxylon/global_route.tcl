@@ -9,6 +9,22 @@ set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
 defer_partition_hold
 
+# The tree's hold repair, on placement estimates, left delay cells on setup
+# paths that the routed wires then missed: eight of them into the FIFO's
+# storage read -1.349 ns at global route, where that hold check kept 1.0 ns
+# of slack. They are taken out before routing, and hold is repaired again
+# on the global route's estimate. Removing buffers from a routed session
+# crashes the resizer (GlobalRouter::removeNet).
+set hold_cells {}
+foreach cell [get_cells -hierarchical *] {
+  if {[regexp {^hold\d+$} [get_name $cell]]} {
+    lappend hold_cells $cell
+  }
+}
+if {[llength $hold_cells]} {
+  remove_buffers {*}$hold_cells
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -56,8 +72,14 @@ if {$overflow == 0 && ($first_wns < 0 || [fast_hold_wns] < 0)} {
   repair_design -max_wire_length $max_wire_length
   strengthen_trees $strong_trees $strong_tree_buffer
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  # Removing buffers unbuffered a bus net of 1.27 pF (u_bus_centre to the
+  # stages), which read -1.396 ns after the next route.
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin 0.2
+  # Hold buffers stay off paths within 1 ns of a setup miss: the last
+  # repair put seven delay cells into the FIFO's write enable, whose hold
+  # checks kept 0.27 ns of slack without them, and setup there fell to
+  # -1.36 ns once the block was routed again.
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 1.0
   join_fences
   detailed_placement -max_displacement $legalise_distance
   set congestion [route_globally -congestion_report_file $reports/route_congestion_repair.rpt]
