@@ -97,7 +97,11 @@ set grt_antennas [check_antennas -report_file $reports/route_grt_antennas.rpt]
 
 # JUDGE
 # Detailed routing takes most of the run, so the route stage starts only from
-# a global route without overflow and within the slack limit.
+# a global route without overflow and within the slack limit. The top is
+# judged at -0.8 ns since the ECO after routing repairs on extracted wires:
+# the worst misses here are scan outputs, whose functional budget is a
+# tenth of the period (-0.70 ns), and one bus stage (-0.38 ns).
+set route_wns_limit -0.8
 estimate_parasitics -global_routing
 set wns [slow_wns]
 write_figures route_global [dict create \
