@@ -84,3 +84,37 @@ repair at global route inserted 8 buffers for 61 endpoints and estimated
 -0.174 ns. A scripted ECO on the routed database, with the extracted wires,
 found 125 endpoints but inserted nothing, and the stage that would reroute
 its buffers is not part of the flow. The misses stand open.
+
+Global route with the fitted wire model
+=======================================
+
+With the wire model fitted to the sign-off extraction (wire_model.rst), the
+top read -1.730 ns at placement and -4.092 ns at the first global route.
+Four attempts followed, each read at the global route's estimate:
+
+=======  ===========  ===========  ===========================================
+Attempt  First (ns)   Repaired     Cause found, and the change that followed
+=======  ===========  ===========  ===========================================
+1        -4.092       -1.349       697 hold buffers from the tree's and this
+                                   stage's repair, eight of them on the FIFO's
+                                   write enable (setup -1.349 ns at
+                                   ``u_fifo/storage[53]``); hold cells taken out
+2        -4.092       crash        ``remove_buffers`` after global routing
+                                   stopped in ``GlobalRouter::removeNet``;
+                                   moved ahead of routing
+3        -2.128       -1.356       the setup repair unbuffered a bus net
+                                   (``u_bus_centre/q[5]``, 1.27 pF), and hold
+                                   buffers returned to the FIFO's write enable,
+                                   whose checks keep 0.27 ns without them;
+                                   ``-skip_buffer_removal``, and hold repair
+                                   kept 1 ns away from setup misses
+4        -2.128       -0.736       passed at a limit of -0.8 ns
+=======  ===========  ===========  ===========================================
+
+The fourth global route has no overflow. Its worst setup endpoints are the
+scan outputs, whose functional budget is a tenth of the period (-0.697 ns at
+``scan_out[4]``), and one bus stage (-0.381 ns). Hold reads -1.104 ns at the
+partitions' inputs, where the repair stopped short of paths near a setup
+miss. Both are left to the ECO on the extracted wires. Detailed routing
+then finished with no violation and 4 nets over the antenna ratio after two
+rounds.
