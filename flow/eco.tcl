@@ -67,14 +67,27 @@ close $file
 remove_fillers
 set state [layout_state]
 global_route -start_incremental
-if {[info exists max_wire_length]} {
-  repair_design -max_wire_length $max_wire_length
-} else {
-  repair_design
+# FLOW_ECO_DESIGN_RULES 0 leaves design rules alone. At the top the antenna
+# diodes count against the fanout limit here, though not at sign-off, and
+# repair_design split eight reset and scan-enable nets behind sg13g2_buf_1,
+# which it sized on nets without extracted wires: setup fell from -0.039 to
+# -0.815 ns.
+if {![info exists ::env(FLOW_ECO_DESIGN_RULES)] || $::env(FLOW_ECO_DESIGN_RULES)} {
+  if {[info exists max_wire_length]} {
+    repair_design -max_wire_length $max_wire_length
+  } else {
+    repair_design
+  }
 }
 # Buffer removal left a fanout of 14 at a split buffer in the last trial.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# FLOW_ECO_SETUP_MARGIN keeps hold buffers off paths within that much of a
+# setup miss, for the same reason.
+set hold_options {}
+if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
+  lappend hold_options -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set repair_minutes [expr {([clock seconds] - $started) / 60.0}]
 if {[catch {legalise_new_cells $state} message]} {
   puts "eco: legalising with every other cell locked failed ($message), again with cells within 20 um free"

@@ -108,6 +108,31 @@ routing converged to none (749, 457 and 1 violations after the first three
 iterations), and two antenna rounds with the routed cells locked moved no routed
 cell and left no open net. The stage took 24 minutes on 4 threads.
 
+Partition with the fitted wire model
+====================================
+
+The trials above ran on the layouts of the previous pass. With the fitted
+wire model and the setup margins (wire_model.rst), the partition's routed
+database already met setup on its extracted wires, and the ECO had little
+left to do:
+
+=======================  ==================  ====================
+Figure                   route.odb           eco.odb
+=======================  ==================  ====================
+WNS / TNS (ns)           +0.105 / 0          +0.105 / 0
+Hold WNS (ns)            -0.001, 1 endpoint  +0.024
+Cap over 300 fF          6                   4
+Slew over limit          2                   1
+Router violations        0                   0
+Antenna nets             0                   0, after one round
+Nets routed again                            80
+=======================  ==================  ====================
+
+Repair took 1.5 minutes and routing 32 minutes on 8 threads, most of it
+in pin access and one antenna round. The capacitance and slew misses left
+are nets that the repair had already buffered once, whose new wires the
+session does not see.
+
 Open
 ====
 

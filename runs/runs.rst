@@ -24,20 +24,20 @@ wires of both levels (eco.rst).
    * - trial synthesis
      - both
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 733,921 / 208,638
    * - plan outline
      - cx_pair
      - global placement, failed (GPL-0301)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 505,956
    * - grown outline
      - cx_pair
@@ -46,7 +46,7 @@ wires of both levels (eco.rst).
      - 0
      - -0.28 (before the tree)
      - 340
-     - 
+     -
      - 541,279
    * - scan
      - cx_pair
@@ -54,8 +54,8 @@ wires of both levels (eco.rst).
      - -1.372
      - -281
      - -0.236
-     - 
-     - 
+     -
+     -
      - 619,411
    * - clock tree
      - cx_pair
@@ -63,35 +63,35 @@ wires of both levels (eco.rst).
      - -0.007
      - -0.007
      - +0.049
-     - 
-     - 
+     -
+     -
      - 650,862
    * - global route, first
      - cx_pair
      - global route, stopped on overflow
      - -1.19
-     - 
-     - 
+     -
+     -
      - 280
-     - 
-     - 
+     -
+     -
    * - global route, fourth
      - cx_pair
      - global route, stopped on overflow
      - -1.45
-     - 
-     - 
+     -
+     -
      - 26
-     - 
-     - 
+     -
+     -
    * - top placement
      - ceroxylon
      - global placement
      - +0.128
      - 0
-     - 
+     -
      - 0
-     - 
+     -
      - 222,063
    * - top scan
      - ceroxylon
@@ -99,8 +99,8 @@ wires of both levels (eco.rst).
      - +0.002
      - 0
      - +0.087
-     - 
-     - 
+     -
+     -
      - 269,008
    * - top clock tree
      - ceroxylon
@@ -108,27 +108,27 @@ wires of both levels (eco.rst).
      - +0.223
      - 0
      - +0.052
-     - 
-     - 
+     -
+     -
      - 320,458
    * - top global route
      - ceroxylon
      - global route, stopped on overflow
      - -9.36
-     - 
-     - 
+     -
+     -
      - 66
-     - 
-     - 
+     -
+     -
    * - global route, sixth
      - cx_pair
      - global route, stopped on overflow
      - -1.638
-     - 
-     - 
+     -
+     -
      - 37
-     - 
-     - 
+     -
+     -
    * - global route, seventh
      - cx_pair
      - global route, repaired
@@ -136,15 +136,15 @@ wires of both levels (eco.rst).
      - -0.700
      - +0.050
      - 0
-     - 
-     - 
+     -
+     -
    * - detailed route
      - cx_pair
      - routed, two antenna rounds, sign-off
      - -1.977
-     - 
+     -
      - met
-     - 
+     -
      - 0
      - 665,099
    * - top to global route
@@ -154,15 +154,15 @@ wires of both levels (eco.rst).
      - -0.004
      - -0.174
      - 0
-     - 
+     -
      - 309,571
    * - top detailed route
      - ceroxylon
      - routed, sign-off
      - met
-     - 
+     -
      - -0.129
-     - 
+     -
      - 0
      - 310,137
    * - ECO on route.odb
@@ -171,7 +171,7 @@ wires of both levels (eco.rst).
      - -1.302
      - -6.297
      - +0.046
-     - 
+     -
      - 0
      - 666,019
    * - ECO on route.odb
@@ -180,6 +180,78 @@ wires of both levels (eco.rst).
      - +0.300
      - 0
      - +0.050
-     - 
+     -
      - 0
      - 310,658
+   * - global route, fitted wire model
+     - cx_pair
+     - global route, stopped on slack
+     - -0.814
+     - -10.549
+     - +0.046
+     - 0
+     -
+     - 666,304
+   * - global route, setup margins
+     - cx_pair
+     - global route
+     - +0.090
+     - 0
+     - +0.037
+     - 0
+     -
+     -
+   * - route, fitted wire model
+     - cx_pair
+     - detailed route, two antenna rounds
+     - +0.105 (extracted)
+     - 0
+     - -0.001
+     -
+     - 0
+     -
+   * - ECO, fitted wire model
+     - cx_pair
+     - ECO routed, one antenna round
+     - +0.105
+     - 0
+     - +0.024
+     -
+     - 0
+     - 667,810
+   * - global route, fitted, hold cells kept
+     - ceroxylon
+     - global route, stopped on slack
+     - -1.349
+     - -2.855
+     - +0.053
+     - 0
+     -
+     - 316,589
+   * - global route, hold cells removed
+     - ceroxylon
+     - global route, stopped on slack
+     - -1.356
+     - -2.270
+     - -0.848
+     - 0
+     -
+     - 309,299
+   * - global route, hold kept off setup paths
+     - ceroxylon
+     - global route
+     - -0.736
+     - -3.254
+     - -1.104
+     - 0
+     -
+     - 309,540
+   * - route, fitted wire model
+     - ceroxylon
+     - detailed route, two antenna rounds
+     -
+     -
+     -
+     -
+     - 0
+     -
