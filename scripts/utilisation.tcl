@@ -229,7 +229,8 @@ proc overlap {box rectangle} {
   return [expr {double($dx) * $dy}]
 }
 
-proc report_regions {block level regions} {
+# Regions named in empty must hold no cell at all.
+proc report_regions {block level regions {empty {}}} {
   global filler_masters
   dict for {region rectangles} $regions {
     set area 0.0
@@ -250,7 +251,12 @@ proc report_regions {block level regions} {
       }
     }
     set utilisation [expr {$used / $area}]
-    judge [expr {$utilisation > 0 && $utilisation <= 1}] "region:$level:$region" \
+    if {$region in $empty} {
+      set good [expr {$used == 0}]
+    } else {
+      set good [expr {$utilisation > 0 && $utilisation <= 1}]
+    }
+    judge $good "region:$level:$region" \
       [format "%s%% of %.0f um2" [percent $utilisation] [expr {$area / 1e6}]]
   }
 }
@@ -276,7 +282,8 @@ if {[llength $macro_boxes] != 4} {
     column_lower [list [list $column [$pair_core yMin] $east $middle]]]
 }
 
-# Top strips, west end and channels, outside the partitions
+# Top strips, west end and channels, outside the partitions. The channels
+# keep no rows, so they must hold no cell.
 set boxes [lmap inst $partitions {$inst getBBox}]
 set south [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
 set north [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
@@ -288,7 +295,7 @@ report_regions $top ceroxylon [dict create \
   north_strip [list [list [$top_core xMin] $north [$top_core xMax] [$top_core yMax]]] \
   south_strip [list [list [$top_core xMin] [$top_core yMin] [$top_core xMax] $south]] \
   west_end [list [list [$top_core xMin] $south [[lindex $boxes 0] xMin] $north]] \
-  channels $channels]
+  channels $channels] {channels}
 
 # INSERTION DELAY
 # Only databases that hold a clock tree have a latency worth reporting.
