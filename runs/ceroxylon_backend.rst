@@ -118,3 +118,17 @@ partitions' inputs, where the repair stopped short of paths near a setup
 miss. Both are left to the ECO on the extracted wires. Detailed routing
 then finished with no violation and 4 nets over the antenna ratio after two
 rounds.
+
+IR drop beside the partitions
+=============================
+
+The previous pass read 1.796% of VDD drop at the top against its 1.4%
+share, with a flat 21.6 mV along the row at y = 1194.48 um from x = 3,250 to
+4,850 um. That row is the first of the north strip above the partitions.
+Its VDD rail had one via stack to TopMetal1, in the channel between
+partitions c and d, because the TopMetal1 straps over the strips stop about
+6.8 um from a partition's edge (VDD stubs from y = 1201.28 um). The south
+strip's last row had the same gap. Extending the straps to the boundary did
+not move them, so the row nearest each partition edge now takes no cells
+(a hard placement blockage above and below each partition, 8 blockages).
+Sign-off then read VDD 0.10% and VSS 0.12%.

@@ -131,3 +131,24 @@ across the junction, over the 300 fF limit, so the global route's estimate
 final stage's timing figures are not to be trusted until they are compared
 with sign-off's on the same parasitics, and no repair runs on the routed
 wires yet.
+
+Grid and clock slew
+===================
+
+The previous pass's sign-off found a VDD to VSS short on Metal5 at
+(47.52, 143.64) and 1,002 DRC markers (M5.b 120, TV1.a 426, TV1.b 456).
+All came from one cause: the Metal5 straps (40 um pitch) fell at a
+different phase against the 3.78 um rows on each pitch, and where a strap
+lay over a rail, the rail's stacked via to TopMetal1 put its Metal5 pad
+inside or beside the strap, and its TopVia1 cuts beside the strap's own. A
+script over the grid counted 918 pads within spacing of a strap of the
+other grid. The straps now run at 37.8 um (ten rows), each centred midway
+between two rails, and the count is 0. Sign-off then passed DRC, LVS and
+routing.
+
+The row register's clock pins had 304.5 ps of slew at the typical corner:
+a crossing split buffer at the band mouth drove four flops 700 um away
+(226 fF of wire). Split buffers are now sg13g2_buf_8, and loads more than
+150 um from theirs get one more buffer at their centre. Clock slew then
+passed; port skew did not (0.695 ns, the update block's write-data
+registers).

@@ -1,0 +1,21 @@
+name,figure,value
+cx_pair,bench_block_cycles,16
+cx_pair,bench_busy_cycles,16
+cx_pair,bench_err_mag_end,78.2
+cx_pair,bench_err_mag_start,293
+cx_pair,bench_replica_latency,52
+cx_pair,bench_sustained_blocks,1108
+cx_pair,bench_sustained_end_ns,144471
+cx_pair,bench_sustained_start_ns,2073
+cx_pair,cell_area_um2,667810
+cx_pair,core_area_um2,1.25318e+06
+cx_pair,die_area_um2,1.26616e+06
+cx_pair,excepted_endpoints,0
+cx_pair,exceptions,2
+cx_pair,hold_slack_ns,-0.00317
+cx_pair,period_ns,7.272
+cx_pair,power_mw,95.3935
+cx_pair,setup_slack_ns,0.056328
+cx_pair,synth_cells,36004
+cx_pair,timed_endpoints,22266
+cx_pair,wire_length_um,2.48546e+06

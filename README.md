@@ -17,38 +17,44 @@ strip four times as long as it is wide.
 
 ## Targets and results
 
-Figures come from the flow runs named in runs/ on commit fff55e6 and from
-the `signoff run` of both levels on that tree. The RTL is frozen at
-e371a59. Setup is at the slow corner with 5% OCV and 3% uncertainty, hold
-at the fast corner.
+Figures come from the flow runs named in runs/ and from `signoff run` of
+both levels. The layouts were built by the flow at 299d441 (the files that
+shape them are unchanged since), and sign-off ran on that tree with the
+pending file of b759026. The RTL is frozen at e371a59. Setup is at the slow
+corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition: sign-off setup -1.977 ns (37 endpoints, `half_sum` to the accumulators); top met in sign-off | signoff slack, runs/runs.rst |
-| Hold | 50 ps uncertainty, fast corner | partition met in sign-off; top -0.129 ns in sign-off (10 endpoints at partition inputs) | signoff slack |
+| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.056 ns in sign-off; top -0.063 ns at one endpoint (FIFO write enable) | signoff slack |
+| Hold | 50 ps uncertainty, fast corner | partition -0.003 ns at one scan path; top -0.020 ns at one scan input | signoff slack |
 | Throughput | one block per 16 engine cycles | 16 (every block processed at 16.02 cycles available) | bench `back_to_back` |
 | Replica latency | exactly 52 symbol periods | 52 | bench `workload` |
 | Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact, closed loop | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
 | Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check |
-| Cells | 17,000 a partition, 9,000 top | 43,272 a partition and 16,483 top after routing (34,728 and 9,371 at synthesis) | final stages |
+| Cells | 17,000 a partition, 9,000 top | 43,362 a partition and 16,489 top after the ECO (36,004 and 9,371 at synthesis) | ECO stages |
 | Outline | 4:1 at 52%, fixed at RTL freeze | core 5,894,033 um2, 4,855 x 1,214 um from 52%; die laid out 4,875 x 1,232 um | specification, First sizes |
+| Utilisation | 52% at synthesis | 52.9% at synthesis, 63.8% with the trees; bands 62 to 65% | utilisation script |
 | Channels | at most 30 um | 20.16 um | top floorplan |
 | Routing layers | partition Metal1-5, top to TopMetal1 | as specified, held by the floorplan check | floorplan check |
 | Global route | no overflow | 0 at both levels | global route stages |
-| Detailed route | clean | 0 router violations at both levels; antennas 0 partition, 2 top | route stages |
-| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.595%, VSS 0.143%; top VDD 1.796% against its 1.4% share; 2.391% together, added by hand (the IR-sum script waits for the top's report) | signoff ir |
-| DRC and LVS | clean | partition DRC: 1,002 markers (M5.b, TopVia1 width and space in the grid); top DRC running at landing; LVS: partition one VDD-VSS short, top 3 opens and 11 wires touching the partition's edge | signoff drc, lvs |
+| Detailed route | clean | 0 router violations at both levels; antennas 0 partition, 2 top | ECO stages, signoff antenna |
+| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.524%, VSS 0.122%; top VDD 0.10%, VSS 0.12% | signoff ir, IR-sum script |
+| Power | workload of the sustained run | partition 95.4 mW, typical corner | signoff power |
+| DRC and LVS | clean | partition DRC and LVS clean; top LVS clean, top DRC: see Status | signoff drc, lvs |
 | Coverage | 90% of lines and branches | 100% and 100% (two points excluded), in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19; partition 26 and 19 | signoff mutants |
 
-
 ## Status
 
-The design is not signed off. Both levels reach GDS: the partition and the
-top are routed with no router violation, and `signoff run` was started
-whole at both levels on those layouts. Its results at landing, and every
-miss, stand in signoff/pending.
+The design is not signed off. Both levels were rebuilt in this pass with a
+wire model fitted to the sign-off extraction and an ECO stage on the routed
+wires, and `signoff run` ran whole at both levels with `--record`.
+
+The partition's run ended SIGNOFF FAIL on one item that was not yet on the
+pending list when it started: a scan hold path 3 ps short. Everything else
+that fails is listed. Its DRC, LVS, routing, antennas, grid, IR drop,
+power and gate-level runs pass.
 
 Closed:
 
@@ -58,45 +64,39 @@ Closed:
   First sizes and RTL freeze);
 - bench, coverage and mutants at both levels, the model's convergence test
   and the four-state check, all in CI;
-- full scan at both levels (4 chains in each partition, 3 at the top), and
-  the scan flush of the routed netlists at both levels, which fails on a cut
-  link at each level;
-- global routing without overflow and detailed routing without violations
-  at both levels, GDS of both, the partition's antennas clean;
-- sign-off at both levels: equivalence, RTL checks, crossings, placement,
-  grid, corners and coverage pass; the partition's macros, power and hold
-  pass, and the top's mutants.
+- full scan at both levels (4 chains in each partition, 19 at the top, 16
+  of them through the partitions), and the scan flush of the routed
+  netlists at both levels, which fails on a cut link at each level;
+- global routing without overflow, detailed routing without violations,
+  GDS and routed pictures at both levels;
+- partition: setup met (+0.056 ns), DRC, LVS, antennas, grid shorts, IR
+  drop, power and clock slew;
+- top: LVS, routing, parasitics, the partition abstract (the partition's
+  layout view now obstructs its whole outline, so the top never routes into
+  it), IR drop within its share, and the top's antenna rounds with routed
+  cells locked;
+- gate-level runs at both levels: the testbench keeps assertions off until
+  the engine reset has acted, 22 engine edges after the pin falls;
+- utilisation of the block and of each region, and clock latency across
+  levels (utilisation script).
 
 Open, each in signoff/pending with its figure:
 
-- partition setup -1.977 ns and capacitance on the `half_sum` nets into
-  the accumulators, which the global route underestimated;
-- top hold misses at the partitions' inputs (-0.129 ns), which no repair on
-  the routed wires reaches yet;
-- three top nets left open by the second antenna round, two antenna nets,
-  and top wires that touch the partition's edge, since the top was routed
-  against the global-routed partition's abstract;
-- top IR drop 1.796% against its 1.4% share; slew and capacitance misses
-  at both levels;
-- gate-level runs of the top's synthesized netlist stop on the partition's
-  pending-write assertion, not yet diagnosed;
-- VDD-VSS shorts in the partition, one on Metal5 in its grid (routing
-  check) and one at a cell on the north edge (LVS);
-- the partition's DRC markers in its grid (Metal5 spacing, TopVia1 width
-  and space), its clock port skew (0.630 ns) and clock slew, and gate-level
-  runs of its synthesized netlist, which stop on the replica-alignment
-  assertion;
-- the top's DRC, still running at landing; flat timing, which fails on the
-  three open nets; the IR sum, which waits for the top's report; and the
-  recorded whole run (`--record`) at both levels.
+- partition: hold -0.003 ns on one scan path; clock port skew 0.695 ns
+  against 0.5 (the update block's write-data registers behind crossing
+  splits of a gated tree); 4 capacitance misses on the half-sum nets and
+  one SRAM input slew;
+- top: setup -0.063 ns at the FIFO's write enable and hold -0.020 ns at one
+  scan input; 14 slew and 7 capacitance misses (bus stages into the
+  partitions), which the top's ECO leaves alone; clock slew 176.5 ps at 15
+  pins; 2 antenna nets; `levels`, since the partition's run reads FAIL;
+- flat timing across both levels: setup -0.500 ns at the scan outputs and
+  hold -0.307 ns at the partitions' inputs, more than the top's run against
+  the partition's views reads;
+- the top's DRC and the IR sum: see below.
 
-The partition's whole run ended SIGNOFF FAIL: its misses, and pending rows
-that had gone stale by the time it started, which the landed pending file
-no longer has.
-
-The top is laid out against timing views that the flow writes from the
-partition's global-routed database, so that both levels route side by
-side. Sign-off times the top against the routed partition's views.
+The partition's route stage keeps its own antenna rounds in this pass,
+while the top's route stage and the ECO use flow/detailed_route.tcl.
 
 ## Use
 
