@@ -133,12 +133,37 @@ in pin access and one antenna round. The capacitance and slew misses left
 are nets that the repair had already buffered once, whose new wires the
 session does not see.
 
+Top with the fitted wire model
+==============================
+
+On the top's new routed database, against the routed partition's views:
+
+========================  =================  =================  =================
+Figure                    route.odb          first ECO          second ECO
+========================  =================  =================  =================
+WNS (ns), endpoints       -0.039, 1          -0.815, 55         -0.063, 1
+Hold (ns), endpoints      -0.219, 34         +0.043             -0.130, 1
+Slew / cap misses         14 / 8             4 / 8              14 / 7
+========================  =================  =================  =================
+
+The first ECO's repair_design split eight nets for fanout behind
+``sg13g2_buf_1`` (``fanout6741`` drove 0.21 pF in 1.0 ns on the symbol
+reset's tree). Those nets exceeded the limit of 8 only by their antenna
+diodes, which sign-off does not count, and the resizer sized the new
+buffers without wires. The top's ECO now leaves design rules alone and
+keeps hold buffers 0.3 ns from setup misses (``FLOW_ECO_DESIGN_RULES`` and
+``FLOW_ECO_SETUP_MARGIN`` in the top's ECO rule); the partition's ECO is
+unchanged. The second ECO inserted 45 hold buffers and reported 0 nets
+whose wires it destroyed; its route and sign-off's routing and LVS checks
+found every net connected. Sign-off read setup -0.063 ns and hold
+-0.020 ns, one endpoint each.
+
 Open
 ====
 
-- ``u_reset/u_eng_reset/delay_stage[18]`` at the top is still over the
-  antenna ratio after two rounds, and the six cap misses at the top were
-  not repaired.
-- The partition needs a second repair round on the routed wires, or the
-  accumulator placement change, to close the half-sum nets.
-- Neither ``eco.odb`` has been through sign-off yet.
+- Two top nets stay over the antenna ratio after two rounds
+  (``g_pair[0].u_replica/net5227`` and ``net5157``).
+- The partition keeps four capacitance misses on the half-sum nets, which
+  the repair buffers once without seeing the new wires.
+- The top's slew and capacitance misses stand, since its ECO leaves design
+  rules alone.

@@ -255,3 +255,21 @@ wires of both levels (eco.rst).
      -
      - 0
      -
+   * - ECO, design rules left alone
+     - ceroxylon
+     - ECO routed, two antenna rounds
+     - -0.063
+     - -0.063
+     - -0.130
+     -
+     - 0
+     - 311,315
+   * - sign-off, whole, --record
+     - cx_pair
+     - SIGNOFF FAIL (one scan hold path)
+     - +0.056
+     - 0
+     - -0.003
+     -
+     - 0
+     - 667,810
