@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/partition_lef.tcl
+source $root/flow/parasitics.tcl
 
 # One session writes the views of one corner, named in FLOW_CORNERS, so that
 # no view takes another corner's delays. The constraints then leave out the
@@ -13,8 +14,11 @@ read_db $work/final.odb
 source $root/flow/rc.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# Extraction alone leaves the timer without any wire load: the views had
+# carried none, and flat timing read the partitions' input hold 0.3 ns
+# worse than the top against them. The wires reach it through a SPEF.
+write_parasitics views
+read_parasitics views
 
 # VIEWS
 set views $work/views
