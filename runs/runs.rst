@@ -273,3 +273,12 @@ wires of both levels (eco.rst).
      -
      - 0
      - 667,810
+   * - sign-off, whole, --record
+     - ceroxylon
+     - SIGNOFF OPEN
+     - -0.063
+     - -0.063
+     - -0.020
+     -
+     - 0
+     - 311,315

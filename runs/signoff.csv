@@ -1,4 +1,25 @@
 name,figure,value
+ceroxylon,bench_block_cycles,16
+ceroxylon,bench_busy_cycles,16
+ceroxylon,bench_err_mag_end,78.2
+ceroxylon,bench_err_mag_start,293
+ceroxylon,bench_replica_latency,52
+ceroxylon,bench_sustained_blocks,1108
+ceroxylon,bench_sustained_end_ns,144471
+ceroxylon,bench_sustained_start_ns,2073
+ceroxylon,cell_area_um2,311315
+ceroxylon,core_area_um2,5.95861e+06
+ceroxylon,die_area_um2,6.00722e+06
+ceroxylon,excepted_endpoints,2996
+ceroxylon,exceptions,16
+ceroxylon,hold_slack_ns,-0.019561
+ceroxylon,max_delays_ns,55.272
+ceroxylon,period_ns,7.272
+ceroxylon,power_mw,399.847
+ceroxylon,setup_slack_ns,-0.062615
+ceroxylon,synth_cells,10055
+ceroxylon,timed_endpoints,13831
+ceroxylon,wire_length_um,1.53606e+06
 cx_pair,bench_block_cycles,16
 cx_pair,bench_busy_cycles,16
 cx_pair,bench_err_mag_end,78.2

@@ -39,9 +39,9 @@ corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 | Routing layers | partition Metal1-5, top to TopMetal1 | as specified, held by the floorplan check | floorplan check |
 | Global route | no overflow | 0 at both levels | global route stages |
 | Detailed route | clean | 0 router violations at both levels; antennas 0 partition, 2 top | ECO stages, signoff antenna |
-| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.524%, VSS 0.122%; top VDD 0.10%, VSS 0.12% | signoff ir, IR-sum script |
-| Power | workload of the sustained run | partition 95.4 mW, typical corner | signoff power |
-| DRC and LVS | clean | partition DRC and LVS clean; top LVS clean, top DRC: see Status | signoff drc, lvs |
+| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.524%, VSS 0.122%; top VDD 0.099%, VSS 0.117%; together VDD 0.623%, VSS 0.238% | signoff ir, IR-sum script |
+| Power | workload of the sustained run | 399.8 mW in the top's run, 95.4 mW in the partition's, typical corner | signoff power |
+| DRC and LVS | clean | clean at both levels | signoff drc, lvs |
 | Coverage | 90% of lines and branches | 100% and 100% (two points excluded), in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19; partition 26 and 19 | signoff mutants |
 
@@ -49,7 +49,8 @@ corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 
 The design is not signed off. Both levels were rebuilt in this pass with a
 wire model fitted to the sign-off extraction and an ECO stage on the routed
-wires, and `signoff run` ran whole at both levels with `--record`.
+wires, and `signoff run` ran whole at both levels with `--record`. The top's
+run ended SIGNOFF OPEN: everything that fails there is on the pending list.
 
 The partition's run ended SIGNOFF FAIL on one item that was not yet on the
 pending list when it started: a scan hold path 3 ps short. Everything else
@@ -71,10 +72,11 @@ Closed:
   GDS and routed pictures at both levels;
 - partition: setup met (+0.056 ns), DRC, LVS, antennas, grid shorts, IR
   drop, power and clock slew;
-- top: LVS, routing, parasitics, the partition abstract (the partition's
-  layout view now obstructs its whole outline, so the top never routes into
-  it), IR drop within its share, and the top's antenna rounds with routed
-  cells locked;
+- top: DRC, LVS, routing, parasitics, the partition abstract (the
+  partition's layout view now obstructs its whole outline, so the top never
+  routes into it), IR drop within its share, and the top's antenna rounds
+  with routed cells locked;
+- the IR sum of both levels: VDD 0.623%, VSS 0.238%, under the 3%;
 - gate-level runs at both levels: the testbench keeps assertions off until
   the engine reset has acted, 22 engine edges after the pin falls;
 - utilisation of the block and of each region, and clock latency across
@@ -91,9 +93,11 @@ Open, each in signoff/pending with its figure:
   partitions), which the top's ECO leaves alone; clock slew 176.5 ps at 15
   pins; 2 antenna nets; `levels`, since the partition's run reads FAIL;
 - flat timing across both levels: setup -0.500 ns at the scan outputs and
-  hold -0.307 ns at the partitions' inputs, more than the top's run against
-  the partition's views reads;
-- the top's DRC and the IR sum: see below.
+  hold -0.307 ns at the partitions' inputs. The top's run reads less because
+  the partition's timing views were written without wire loads (clock tree
+  path 0.93 ns where it is 1.31). The view stage now reads the extracted
+  wires, but the top in this pass was repaired and signed off against the
+  old views.
 
 The partition's route stage keeps its own antenna rounds in this pass,
 while the top's route stage and the ECO use flow/detailed_route.tcl.
