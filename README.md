@@ -97,7 +97,9 @@ Open, each in signoff/pending with its figure:
   the partition's timing views were written without wire loads (clock tree
   path 0.93 ns where it is 1.31). The view stage now reads the extracted
   wires, but the top in this pass was repaired and signed off against the
-  old views.
+  old views. Against a fast view written with wires, the top's layout reads
+  -0.569 ns of hold at `u_pair_b/sym_word[1]` (TNS -8.0 ns), so its ECO
+  must run again on the new views.
 
 The partition's route stage keeps its own antenna rounds in this pass,
 while the top's route stage and the ECO use flow/detailed_route.tcl.
