@@ -18,9 +18,10 @@ strip four times as long as it is wide.
 ## Targets and results
 
 Figures come from the flow runs named in runs/ and from `signoff run` of
-both levels. The layouts were built by the flow at 299d441 (the files that
-shape them are unchanged since), and sign-off ran on that tree with the
-pending file of b759026. The RTL is frozen at e371a59. Setup is at the slow
+both levels. The layouts were built by the flow at 299d441, and sign-off
+ran on that tree with the pending file of b759026. Since then only the
+partition's view stage has changed (87809f4): the top's ECO and sign-off
+used views that the old stage wrote. The RTL is frozen at e371a59. Setup is at the slow
 corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 
 | Target | Specification | Measured | Run |
