@@ -80,3 +80,32 @@ max = 52
 [[goal]]
 figure = "bench_sustained_blocks"    # blocks checked bit-exact in the sustained run
 min = 1024
+
+# The outline fixed at RTL freeze: at least the 5,894,033 um2 core that 52%
+# of the synthesised cells and macros gives, at most the 4,875 x 1,232 um die
+# laid out from it.
+[[goal]]
+figure = "die_area_um2"
+min = 5894033
+max = 6010000
+
+# Writeback in the sustained run. A row is one pair's 128-bit coefficient row;
+# each accepted block owes 16 rows in each of the four pairs, each written at
+# its scheduled cycle.
+[[goal]]
+figure = "bench_writeback_dropped"   # rows due and never written
+max = 0
+
+[[goal]]
+figure = "bench_writeback_deferred"  # rows written later than their scheduled cycle
+max = 0
+
+[[goal]]
+figure = "writeback_rows_missing"    # rows due less rows written on time
+value = "bench_writeback_rows_due - bench_writeback_rows"
+min = 0
+max = 0
+
+[[goal]]
+figure = "bench_writeback_rows_due"  # 1,024 blocks x 16 rows x 4 pairs at least
+min = 65536
