@@ -227,3 +227,56 @@ proc strengthen_trees {names master} {
   }
   puts "strengthen_trees: $swapped buffers swapped for $master"
 }
+
+# The tree builder names its buffers and nets after the clock net that they
+# serve, with the slash of a module's net escaped (clkbuf_0_u_store\/row_clk).
+# The SPEF writer drops the escape, so no session found their wires again
+# (STA-1648), and the gated trees were timed on pin loads alone. Such names
+# take an underscore for the slash.
+proc plain_names {} {
+  set renamed 0
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      $object rename [string map {"\\/" _} $name]
+      incr renamed
+    }
+  }
+  puts "plain_names: $renamed cells and nets renamed"
+}
+
+# Setup repair can string dozens of rebuffer cells one after another on a
+# path that it then fails to mend: a chain of 35 put 4 ns into one
+# accumulator input at the partition's global route. Chains of the given
+# length or more, each buffer the only load of the one before, are removed.
+proc remove_buffer_chains {length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set chained [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] == 1 && [string match *rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      dict set next [$inst getName] [[[lindex $loads 0] getInst] getName]
+      dict set chained [[[lindex $loads 0] getInst] getName] 1
+    }
+  }
+  set names {}
+  dict for {head successor} $next {
+    if {[dict exists $chained $head]} continue
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $length} {
+      lappend names {*}$chain
+    }
+  }
+  puts "remove_buffer_chains: [llength $names] buffers in chains of $length or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}

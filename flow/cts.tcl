@@ -38,6 +38,7 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
+plain_names
 
 # The branch is taken ahead of the row register's clock gate, at the first
 # net up the tree with room for two more loads under the fanout limit. Two
@@ -139,6 +140,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
 estimate_parasitics -placement
+
+# TREE BALANCE
+balance_splits $clock_fanout_limit
+balance_gates clk_eng $clock_fanout_limit $gate_balance_threshold
 report_clock_skew -digits 3 > $reports/cts_skew.rpt
 write_figures cts_tree
 
@@ -153,10 +158,14 @@ report_checks -scenes slow -path_delay max -through $read_pins -group_path_count
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at the fast one in the same pass.
+# Nets across the middle macros are split ahead of the repair too, which
+# otherwise left a half-sum register driving 207 fF to its split buffer.
 strengthen_trees $strong_trees $strong_tree_buffer
+split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
+remove_buffer_chains $buffer_chain_limit
 repair_timing -hold -hold_margin $hold_margin
 split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
 join_fences

@@ -71,13 +71,15 @@ global_route -start_incremental
 # diodes count against the fanout limit here, though not at sign-off, and
 # repair_design split eight reset and scan-enable nets behind sg13g2_buf_1,
 # which it sized on nets without extracted wires: setup fell from -0.039 to
-# -0.815 ns.
+# -0.815 ns. The buffers of those trees are strengthened after the repair,
+# as at the global route.
 if {![info exists ::env(FLOW_ECO_DESIGN_RULES)] || $::env(FLOW_ECO_DESIGN_RULES)} {
   if {[info exists max_wire_length]} {
     repair_design -max_wire_length $max_wire_length
   } else {
     repair_design
   }
+  strengthen_trees $strong_trees $strong_tree_buffer
 }
 # Buffer removal left a fanout of 14 at a split buffer in the last trial.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal

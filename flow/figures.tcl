@@ -1,6 +1,6 @@
 # Figures of a back-end stage, written to reports/STAGE_figures.txt: cells
-# and utilisation without fill, setup at the slow corner, hold at the fast
-# one, and whatever the stage adds.
+# and utilisation without fill, setup and hold at both corners, and
+# whatever the stage adds.
 proc write_figures {stage {extra {}}} {
   global reports
   set block [ord::get_db_block]
@@ -30,7 +30,9 @@ proc write_figures {stage {extra {}}} {
     setup_wns_slow_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
     setup_tns_slow_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
     hold_wns_fast_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
-    hold_tns_fast_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]]
+    hold_tns_fast_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]] \
+    setup_wns_fast_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $fast max]]] \
+    hold_wns_slow_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]]
   set figures [dict merge $figures $extra]
 
   set file [open $reports/${stage}_figures.txt w]

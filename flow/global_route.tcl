@@ -32,6 +32,9 @@ proc slow_wns {} {
 }
 
 # GLOBAL ROUTE
+# Buffers can only be removed before the first route of a session, since
+# the resizer crashes on removing a routed net (GlobalRouter::removeNet).
+remove_buffer_chains $buffer_chain_limit
 source $root/flow/$design/crossing.tcl
 require_no_crossing {SIGNAL CLOCK}
 set congestion [route_globally -congestion_report_file $reports/route_congestion.rpt -verbose]
@@ -47,10 +50,15 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clo
 
 # Setup reads worse on global-route parasitics than on placement ones, so a
 # miss here is repaired once, on the routed estimate, before it is judged.
-if {$overflow == 0 && $first_wns < 0} {
+# Design rules are repaired with a margin every time: the half-sum nets
+# across the middle macros and one SRAM data input were left at sign-off
+# 17% over their capacitance and 3% over their slew limit.
+if {$overflow == 0} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  if {$first_wns < 0} {
+    repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+  }
   repair_timing -hold -hold_margin $hold_margin
   split_crossing_nets SIGNAL sg13g2_buf_4 split_buffer
   join_fences

@@ -32,6 +32,30 @@ set macro_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
 set column_left [expr {[tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 0}]] + [ord::microns_to_dbu $macro_halo]}]
 set middle [expr {([lindex $macro_boxes 1 2] + [lindex $macro_boxes 2 1]) / 2}]
 set middle_bottom [lindex $macro_boxes 1 1]
+# A stray that has neighbours in the column goes to their centre instead:
+# an accumulator register set down 310 um from its adder read -0.72 ns at
+# the global route.
+proc column_neighbours {inst column_left} {
+  set xs {}
+  set ys {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+      set box [$neighbour getBBox]
+      if {[$box xMin] < $column_left} continue
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return {"" ""}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 set strays 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -46,6 +70,11 @@ foreach inst [$block getInsts] {
     }
     set x [expr {$column_left + [ord::microns_to_dbu [expr {60 + (23 * $strays) % 360}]]}]
     set y [expr {min([$box yMin], $middle_bottom - [ord::microns_to_dbu [expr {40 + 8 * ($strays % 20)}]])}]
+    lassign [column_neighbours $inst $column_left] near_x near_y
+    if {$near_x ne ""} {
+      set x [expr {max($near_x, $column_left + [ord::microns_to_dbu 60])}]
+      set y $near_y
+    }
     $inst setLocation $x $y
     incr strays
   } elseif {([string match u_upper/* $name] && $y < $middle) || ([string match u_lower/* $name] && $y > $middle)} {

@@ -15,9 +15,12 @@ set cts_buffer_distance 100
 set cts_gate_cluster_size 4                 ;# clock gates, which the builder takes for macros
 set cts_gate_cluster_diameter 100           ;# um, so that no cluster spans both bands
 set cts_split_buffer sg13g2_buf_8
+set clock_fanout_limit 8
+set gate_balance_threshold 0.15              ;# ns, a gated tree's mid-spread over the register mean
 set strong_trees {rst_eng_n scan_en}
 set strong_tree_buffer sg13g2_buf_4
 set hold_margin 0.05
+set buffer_chain_limit 3                    ;# rebuffer cells in a row that are taken out again
 
 # Setup read 1.0 ns worse on the global route's wires than on placement's
 # estimate after the tree, and the hold buffers, legalisation and antenna
@@ -25,6 +28,8 @@ set hold_margin 0.05
 # repairs keep a margin for what comes after them.
 set cts_setup_margin 0.6
 set route_setup_margin 0.3
+set route_slew_margin 15                     ;# percent
+set route_cap_margin 20                      ;# percent
 
 # GLOBAL ROUTE
 set route_wns_limit -0.3
