@@ -79,11 +79,12 @@ set_output_delay {*}$register -min 0.0 $reg_outputs
 # SCAN INTERFACE
 # Chains 0 to 16 run on clk_eng, 17 on clk_sym and 18 on clk_reg. In shift
 # the tester drives and samples them like a neighbouring register, at 40% of
-# the period on each side. Scan data ports carry nothing in functional mode,
-# where they keep a tenth of the period outside. Their paths then stay
-# clocked without charging the chain ends of the partitions far from the
-# west edge with a tester's budget.
-set scan_share [dict get {func 0.1 shift 0.4} $mode]
+# the period on each side. In functional mode scan_en holds every scan input
+# deselected and nothing outside samples scan_out, so the ports keep no
+# budget outside. Their paths stay clocked, with hold checked, over the
+# whole period: a tenth outside had charged the chain ends of the far
+# partitions 0.5 ns in flat timing for a transfer that never happens.
+set scan_share [dict get {func 0.0 shift 0.4} $mode]
 set engine_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
 foreach {arguments chains} [list $engine $engine_chains $symbol 17 $register 18] {
   set budget [expr {$scan_share * [dict get $periods [lindex $arguments 1]]}]

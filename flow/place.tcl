@@ -20,6 +20,38 @@ source $root/flow/$design/pins.tcl
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 global_placement -density $place_density -timing_driven -routability_driven
 
+# CELLS BESIDE THEIR LOADS
+if {[info exists placed_beside]} {
+  set block [ord::get_db_block]
+  foreach {prefix module} $placed_beside {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match $module/* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      error "no cell of $module to place $prefix beside"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[string match $prefix/* [$inst getName]]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    if {!$moved} {
+      error "no cell matches $prefix"
+    }
+    puts "placed beside $module: $moved cells of $prefix"
+  }
+}
+
 # REPAIR AND LEGALISE
 estimate_parasitics -placement
 repair_design

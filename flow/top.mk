@@ -48,7 +48,7 @@ ceroxylon_eco: ceroxylon_route cx_pair_views
 	@$(STAGE) eco $(CEROXYLON)/eco.odb $(CEROXYLON)/route.odb $(CEROXYLON)/route_slow.spef $(CEROXYLON)/route_fast.spef \
 	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
 	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
-	  env FLOW_PARTITION_VIEWS=views FLOW_ECO_DESIGN_RULES=0 FLOW_ECO_SETUP_MARGIN=0.3 $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
+	  env FLOW_PARTITION_VIEWS=views FLOW_ECO_SETUP_MARGIN=0.3 $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
 
 ceroxylon_final: ceroxylon_eco
 	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/eco.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \

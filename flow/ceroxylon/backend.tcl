@@ -22,12 +22,18 @@ set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow co
 # height from the nearest free row.
 set legalise_distance {1200 700}
 set hold_margin 0.05
+set buffer_chain_limit 3                    ;# rebuffer cells in a row that are taken out again
 set strong_trees {eng_reset_n scan_en}      ;# to every flop, the partitions' pins too
 set strong_tree_buffer sg13g2_buf_4
 # Settings and status cross up to 4.3 mm of strip. Unbuffered, the detour of
 # one such net read 1.58 pF and 13.9 ns of wire at global route. The limit
 # sits just below the resizer's optimum for its buffers (1,471 um, RSZ-0065).
 set max_wire_length 1400
+
+# SYMBOL BUS
+set bus_stage_cells {u_bus_centre/* g_bus\[*\].u_stage/*}
+set bus_repeater_buffer sg13g2_buf_4
+set bus_repeater_step 450                   ;# um, about 100 fF of wire on the upper layers
 
 # PARTITION ANTENNAS
 # The partition's abstract has no antenna values, so every net across its
@@ -38,6 +44,8 @@ set antenna_offset 2.0                      ;# um outside the keep-out
 
 # GLOBAL ROUTE
 set route_wns_limit -0.3
+set route_slew_margin 15                     ;# percent
+set route_cap_margin 20                      ;# percent
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
@@ -46,7 +54,9 @@ set antenna_ratio_margin 30
 # are filled with plain fill cells only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
-set antenna_route_rounds 2
+# Two rounds left two Metal2 nets of the replica block at ratios of 306 and
+# 303 after the last ECO.
+set antenna_route_rounds 4
 
 # PARTITION HOLD
 # Views written before the partition has a clock tree put its outputs 0.23 ns

@@ -108,7 +108,9 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -balance_levels \
+  -repair_clock_nets \
   {*}$latency_option
+plain_names
 
 # CLOCK FANOUT
 # The tree builder can leave a root with more branches than the fanout
@@ -229,6 +231,56 @@ report_checks -scenes fast -path_delay min -to [get_cells $partition_instances] 
   -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
 write_figures cts_tree
 
+# SYMBOL BUS
+# Every bit of the symbol bus runs from a stage register along the north
+# strip to the next stage and to its partition's pins, up to 1.3 mm, and one
+# such net read 742 fF at sign-off. Each side of the driver gets a repeater
+# every bus_repeater_step um out to its farthest load, and every load hangs
+# on the last repeater before it.
+set repeater_master [$db findMaster $bus_repeater_buffer]
+set step_dbu [ord::microns_to_dbu $bus_repeater_step]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![llength [lmap pattern $bus_stage_cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} continue
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  lassign [$inst getLocation] driver_x driver_y
+  set sides {west {} east {}}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set load_x [[$term getBBox] xMin]
+    dict lappend sides [expr {$load_x < $driver_x ? "west" : "east"}] [list [expr {abs($load_x - $driver_x)}] $term]
+  }
+  dict for {side loads} $sides {
+    if {![llength $loads]} continue
+    set far [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 0}]]
+    set count [expr {$far / $step_dbu}]
+    set taps [list $net]
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set repeater [odb::dbInst_create $block $repeater_master bus_repeater_$repeaters]
+      set tap [odb::dbNet_create $block bus_repeater_${repeaters}_net]
+      [$repeater findITerm A] connect [lindex $taps end]
+      [$repeater findITerm X] connect $tap
+      place_buffer $repeater [expr {$driver_x + $sign * $index * $step_dbu}] $driver_y
+      lappend taps $tap
+      incr repeaters
+    }
+    foreach load $loads {
+      lassign $load distance term
+      set tap [lindex $taps [expr {min($distance / $step_dbu, $count)}]]
+      if {$tap ne $net} {
+        $term disconnect
+        $term connect $tap
+      }
+    }
+  }
+}
+puts "symbol bus: $repeaters repeaters"
+join_fences
+detailed_placement -max_displacement $legalise_distance
+
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at the fast one in the same pass.
@@ -237,6 +289,7 @@ strengthen_trees $strong_trees $strong_tree_buffer
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
+remove_buffer_chains $buffer_chain_limit
 repair_timing -hold -hold_margin $hold_margin
 join_fences
 detailed_placement -max_displacement $legalise_distance

@@ -24,6 +24,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $hold_cells]} {
   remove_buffers {*}$hold_cells
 }
+remove_buffer_chains $buffer_chain_limit
 
 # ROUTING LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -61,15 +62,17 @@ estimate_parasitics -global_routing
 set first_wns [slow_wns]
 puts [format "global route: usage %.1f%%, overflow %d, setup WNS %.3f ns" $usage $overflow $first_wns]
 
-# Setup reads worse on global-route parasitics than on placement ones, so a
-# setup or hold miss here is repaired once, on the routed estimate, and the
-# block is routed again before it is judged. The repair runs outside
-# incremental routing, whose legaliser keeps to 500 sites and 100 rows and
-# failed (DPL-0036) on buffers that the resizer had put over a partition.
-if {$overflow == 0 && ($first_wns < 0 || [fast_hold_wns] < 0)} {
+# Setup reads worse on global-route parasitics than on placement ones, so
+# the block is repaired once on the routed estimate, and routed again before
+# it is judged. Design rules keep a margin: a bus stage into a partition
+# read 742 fF and a partition input 4.9 ns of slew at sign-off. The repair
+# runs outside incremental routing, whose legaliser keeps to 500 sites and
+# 100 rows and failed (DPL-0036) on buffers that the resizer had put over a
+# partition.
+if {$overflow == 0} {
   report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/route_global_first_setup.rpt
-  repair_design -max_wire_length $max_wire_length
+  repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   strengthen_trees $strong_trees $strong_tree_buffer
   estimate_parasitics -global_routing
   # Removing buffers unbuffered a bus net of 1.27 pF (u_bus_centre to the

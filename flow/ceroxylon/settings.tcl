@@ -54,3 +54,7 @@ set place_density 0.55
 # Metal3 keeps more of its tracks than in the partition, because every
 # horizontal wire of a strip shares its 41.6 or 102 um of height.
 set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The engine-up synchroniser of the symbol side drives the FIFO's write
+# enable, which missed setup by 0.063 ns at sign-off behind 200 fF of wire
+# from the reset block. It is placed at the FIFO's centre.
+set placed_beside {u_reset/u_engine_in_sym u_fifo}
