@@ -319,3 +319,75 @@ hold counts after bring-up, so the host clears them, or releases
 The host must write CTRL and ERR_DELAY again after an engine reset. Late
 blocks that fall due while the engine is in reset are not counted in
 STATUS.LATE or LATE_COUNT. Those that fall due after it is up are.
+
+Writeback in the sustained run
+==============================
+
+The coefficient writeback is not visible at the ports, so the testbench
+counts it at the pins of the 16 macros, against the rule in the plan,
+section Engine pipeline, Writeback. The count runs in every run, and the
+sustained run (run ``workload``, about 1,100 blocks at the nominal clocks)
+prints its figures.
+
+==========================  ==========================================  ===================
+Figure                      Counts                                      Limit
+==========================  ==========================================  ===================
+``writeback_rows_due``      rows owed, 16 per block and partition       at least 65,536
+``writeback_rows``          rows written on their due edge              equal to rows due
+``writeback_deferred``      rows written on a later edge                0
+``writeback_dropped``       rows never written                          0
+==========================  ==========================================  ===================
+
+65,536 rows are 1,024 blocks in each of the four partitions. In the
+sustained run, rows are owed by every block that a partition starts from the
+release of ``rst_sym_n`` until 40 engine cycles before the run ends. The
+writes of later blocks are still matched with their own rows. The other
+runs count from their start and print no figures. Every run also fails on a partial write, a partial read, a write that no due row
+explains, a write at port A or a read at port B.
+
+How the count is made
+---------------------
+
+The testbench's simulation model of ``RM_IHPSG13_2P_64x32_c2``
+(``tb/models``) contains the PDK's own model, which ``make sram-model``
+copies under build/ with its module renamed, and passes every pin through
+unchanged. On each clock edge it reports the port A reads and the port B
+writes, with the time and the address, to a package of the testbench. The
+macro has no bit mask, so a port B write always writes the whole word. The
+testbench takes the edge number from its own ``clk_eng`` and the partition
+from the instance path (``u_pair_a`` to ``u_pair_d``). The macros keep their
+names and pins in the netlists, so the count runs alike in gate-level
+simulation.
+
+The schedule comes from the macros' own reads and from what the testbench
+applied:
+
+* when all four macros of a partition read row r on edge e, the block
+  started on edge e - r - 1 and the row is due at port B on edge e + 5;
+* a block owes its rows when FREEZE was clear at its start, and none when it
+  was set. A write of its row on the due edge then counts as a write that
+  no due row explains;
+* FREEZE is known from the CTRL writes of the register port. A write whose
+  span from request to acknowledge comes within two engine cycles of the
+  start leaves the block's rows undecided;
+* an engine reset returns FREEZE to 0. A row that falls due after
+  ``rst_eng_n`` falls, of a block that started before the engine was up
+  again, is undecided. From that fall until two cycles after the engine is
+  up, accesses that no due row explains, the store clear among them, are
+  not taken as stray or partial.
+
+An undecided row may be written on its due edge or not at all. Undecided
+and frozen rows are printed with the count but are not rows due.
+
+What the count cannot see
+-------------------------
+
+* A block that a partition never starts, or a row that port A never reads,
+  owes nothing here. A missing block shows as a late block, and a row left
+  out of the read shows in the replicas.
+* The data written is not checked here. The replicas check it.
+* A row that is read on the wrong edge moves its own due edge with it. The
+  replica latency checks the read timing.
+* Rows around an engine reset and around a FREEZE write that meets a block
+  start are not decided, so a late write of such a row passes. The
+  sustained run has neither.

@@ -170,6 +170,34 @@ cycles later reads row r in cycle 16+r, after the writeback of cycle r+5. An
 assertion in the partition checks that no read meets a pending write of the
 same row.
 
+Writeback
+---------
+
+A row is one partition's 128-bit coefficient row, written through port B of
+its four macros in one cycle at one address. Every block that a partition
+starts owes it its 16 rows, once each. A block that starts with FREEZE set
+owes none, since its write enables are held low.
+
+The edge of ``clk_eng`` on which the partition samples ``blk_start`` high is
+edge 0. Row r is presented to port B in cycle r+5 and is due on edge r+6,
+which ends that cycle and on which the macros take it. Port A takes the
+row's address on edge r+1, so at the macro pins every row is due on port B
+five edges after port A read it. At the minimum start spacing of 16 cycles,
+row 15 of one block and row 0 of the next are due on adjacent edges, so port
+B has no spare cycle for a row that missed its own.
+
+A due row is:
+
+* written when all four macros have ``B_MEN`` and ``B_WEN`` high and
+  ``B_ADDR`` equal to r on its due edge;
+* deferred when it is not written then, and all four macros write address r
+  together on a later edge, before the same row of the next block is due;
+* dropped when neither happens.
+
+A write by only some of the macros, or with differing addresses, writes no
+row. In operation every due row is written, and no row is deferred or
+dropped, nor written partly or without being due.
+
 Symbol selection
 ----------------
 

@@ -25,6 +25,7 @@ to_ns = "sustained_end_ns"
 
 [[macro]]
 name = "RM_IHPSG13_2P_64x32_c2"
+model = ["tb/models/RM_IHPSG13_2P_64x32_c2.sv", "build/models/RM_IHPSG13_2P_64x32_c2_kit.v"]
 
 [[macro]]
 name = "cx_pair"
@@ -62,13 +63,13 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan ports carry data only in shift. In functional mode they keep a
-# tenth of the period outside, so that their paths stay clocked.
+# Scan ports carry data only in shift. In functional mode they keep no
+# budget outside, and their paths stay clocked over the whole period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 10]
-output_pct = [0, 10]
+input_pct = [0, 0]
+output_pct = [0, 0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

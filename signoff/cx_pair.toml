@@ -21,6 +21,7 @@ to_ns = "sustained_end_ns"
 
 [[macro]]
 name = "RM_IHPSG13_2P_64x32_c2"
+model = ["tb/models/RM_IHPSG13_2P_64x32_c2.sv", "build/models/RM_IHPSG13_2P_64x32_c2_kit.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,48 @@
 `timescale 1ns/1ps
+
+// SRAM MONITOR
+// The coefficient macro's simulation model reports each access that it takes on a clock edge. The
+// testbench counts the writeback from these reports, so that it needs nothing inside the design.
+package cx_sram_monitor_pkg;
+
+  typedef struct {
+    longint time_ps;
+    bit [5:0] address;
+  } access_t;
+
+  string paths [$];
+  access_t reads [int][$];
+  access_t writes [int][$];
+  int other_accesses [int];                      // port A writes and port B reads
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic int add_macro(string path);
+    paths.push_back(path);
+    other_accesses[paths.size() - 1] = 0;
+    return paths.size() - 1;
+  endfunction
+
+  function automatic void port_a(int macro, bit write, bit read, bit [5:0] address);
+    access_t access = '{now_ps(), address};
+    if (write)
+      other_accesses[macro]++;
+    else if (read)
+      reads[macro].push_back(access);
+  endfunction
+
+  function automatic void port_b(int macro, bit write, bit read, bit [5:0] address);
+    access_t access = '{now_ps(), address};
+    if (write)
+      writes[macro].push_back(access);
+    else if (read)
+      other_accesses[macro]++;
+  endfunction
+
+endpackage
+
 module ceroxylon_tb;
 
   import cx_pkg::COLUMNS;
@@ -226,6 +270,13 @@ module ceroxylon_tb;
   realtime up_min = 0.0;
   realtime up_max = 0.0;
   int eng_cycle = 0;
+  int engine_edge [longint];                     // edge number by time in ps
+  realtime engine_edge_times [$];
+  typedef struct {
+    realtime fall;
+    realtime up;                                 // latest time the engine is up again
+  } engine_reset_t;
+  engine_reset_t engine_resets [$];
 
   // register side
   int reg_edge = -1;
@@ -233,8 +284,11 @@ module ceroxylon_tb;
   int reg_rise_edge = -FOREVER;
   int req_edge = -FOREVER;
 
-  always @(posedge clk_eng)
+  always @(posedge clk_eng) begin
     eng_cycle++;
+    engine_edge[cx_sram_monitor_pkg::now_ps()] = eng_cycle;
+    engine_edge_times.push_back($realtime);
+  end
 
   // CHECK REPORTING
   function automatic void fail(string message);
@@ -973,6 +1027,7 @@ module ceroxylon_tb;
     rst_eng_n = 1'b1;
     up_min = $realtime + 39.0 * eng_period;
     up_max = $realtime + 40.0 * eng_period;
+    engine_resets.push_back('{0.0, up_max});
     repeat (3)
       @(negedge clk_reg);
     rst_reg_n = 1'b1;
@@ -1039,6 +1094,7 @@ module ceroxylon_tb;
     rst_eng_n = 1'b0;
     eng_fall_time = $realtime;
     eng_risen = 0;
+    engine_resets.push_back('{$realtime, FOREVER});
     $display("engine reset at %0.1f ns (block position %0.1f)", $realtime, grid_position($realtime));
     foreach (blocks[key]) begin
       if (blocks[key].decided && blocks[key].outcome == EXACT && blocks[key].read_time > $realtime - SYM_PERIOD) begin
@@ -1074,6 +1130,7 @@ module ceroxylon_tb;
     rst_eng_n = 1'b1;
     up_min = $realtime + 39.0 * eng_period;
     up_max = $realtime + 40.0 * eng_period;
+    engine_resets[$].up = up_max;
     foreach (settings_log[i])
       if (!settings_log[i].done && settings_log[i].landing_min < up_min)
         settings_log[i].landing_min = up_min;
@@ -1139,6 +1196,241 @@ module ceroxylon_tb;
     return sum / real'(count * PAIRS);
   endfunction
 
+  // WRITEBACK COUNT
+  // The row that port A of a partition's macros reads on engine edge e is due at port B on edge
+  // e + 5. A block that starts with FREEZE set owes no rows, and one that meets an engine reset may
+  // lose its rows. In an engine reset and while the engine clears its store, port B writes rows
+  // that no read explains.
+  localparam int WRITE_DELAY = 5;                // edges from a row's read to its write
+  localparam int ROW_OWED = 0;
+  localparam int ROW_OPTIONAL = 1;               // FREEZE or an engine reset not known for the block
+  localparam int ROW_FROZEN = 2;
+
+  typedef struct {
+    int due;
+    int rows;
+    int deferred;
+    int dropped;
+    int optional;
+    int frozen;
+    int partial_writes;
+    int partial_reads;
+    int stray;
+    int other_accesses;
+    int off_edge;
+    bit complete;
+  } writeback_count_t;
+
+  function automatic realtime engine_edge_time(int edge_number);
+    if (edge_number < 1)
+      return 0.0;
+    if (edge_number > engine_edge_times.size())
+      return engine_edge_times[$] + real'(edge_number - engine_edge_times.size()) * eng_period;
+    return engine_edge_times[edge_number - 1];
+  endfunction
+
+  function automatic bit in_engine_reset(int edge_number);
+    realtime t = engine_edge_time(edge_number);
+    foreach (engine_resets[i])
+      if (t >= engine_resets[i].fall && t <= engine_resets[i].up + 2.0 * eng_period)
+        return 1;
+    return 0;
+  endfunction
+
+  // FREEZE of a pair as a block that starts at start_time takes it: 0 or 1, or 2 where a write
+  // may or may not have landed by then. An engine reset returns it to 0 and erases earlier writes.
+  function automatic int freeze_at(int pair, realtime start_time);
+    realtime margin = 2.0 * eng_period;
+    realtime cleared = -1.0;
+    bit [1:0] possible = 2'b01;
+    foreach (engine_resets[i])
+      if (engine_resets[i].fall < start_time)
+        cleared = engine_resets[i].fall;
+    foreach (settings_log[i]) begin
+      setting_write_t entry = settings_log[i];
+      if (int'(entry.addr) != pair_address(pair, ADDR_CTRL) || entry.landing_min > start_time + margin)
+        continue;
+      if (entry.done && entry.acknowledged < cleared)
+        continue;
+      if (entry.done && !entry.optional && entry.landing_min >= cleared && entry.acknowledged < start_time - margin)
+        possible = 2'b00;
+      possible[entry.data[8]] = 1'b1;
+    end
+    return (possible == 2'b01) ? 0 : (possible == 2'b10) ? 1 : 2;
+  endfunction
+
+  function automatic int row_kind(int pair, int start_edge, int due_edge);
+    realtime start_time = engine_edge_time(start_edge);
+    realtime due_time = engine_edge_time(due_edge);
+    int freeze;
+    foreach (engine_resets[i])
+      if (due_time >= engine_resets[i].fall && start_time <= engine_resets[i].up + 2.0 * eng_period)
+        return ROW_OPTIONAL;
+    freeze = freeze_at(pair, start_time);
+    return (freeze == 0) ? ROW_OWED : (freeze == 1) ? ROW_FROZEN : ROW_OPTIONAL;
+  endfunction
+
+  // Partition of a macro, from the letter after "u_pair_" in its instance path.
+  function automatic int path_pair(string path);
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "u_pair_") begin
+        int pair = int'(path[i + 7]) - int'("a");
+        if (pair >= 0 && pair < PAIRS)
+          return pair;
+      end
+    return -1;
+  endfunction
+
+  // Rows of the blocks that start from open_edge to close_edge are counted. The rows of other
+  // blocks are still matched, so that their writes are not taken as stray.
+  function automatic writeback_count_t count_writeback(int open_edge, int close_edge);
+    writeback_count_t total = '{default: 0};
+    int macros [PAIRS][$];
+
+    foreach (cx_sram_monitor_pkg::paths[i]) begin
+      int p = path_pair(cx_sram_monitor_pkg::paths[i]);
+      if (p < 0)
+        fail($sformatf("writeback: macro %s is in no partition", cx_sram_monitor_pkg::paths[i]));
+      else
+        macros[p].push_back(i);
+      total.other_accesses += cx_sram_monitor_pkg::other_accesses[i];
+    end
+    total.complete = 1;
+    for (int p = 0; p < PAIRS; p++)
+      if (macros[p].size() != cx_pkg::MACROS) begin
+        fail($sformatf("writeback: %0d macro models report for pair %s", macros[p].size(), pair_name(p)));
+        total.complete = 0;
+      end
+    if (!total.complete)
+      return total;
+
+    for (int p = 0; p < PAIRS; p++) begin
+      bit [cx_pkg::MACROS-1:0] enables [2][int];  // port A reads, port B writes, by edge
+      int rows [2][int];                         // row of each edge, -1 where the macros differ
+      int due_row [int];
+      int due_kind [int];
+      bit due_counted [int];
+      bit edges [int];
+      int outstanding [ROWS];                    // -1 none, 0 not counted, 1 counted
+
+      // accesses by engine edge
+      foreach (macros[p][k]) begin
+        cx_sram_monitor_pkg::access_t accesses [2][$];
+        if (cx_sram_monitor_pkg::reads.exists(macros[p][k]))
+          accesses[0] = cx_sram_monitor_pkg::reads[macros[p][k]];
+        if (cx_sram_monitor_pkg::writes.exists(macros[p][k]))
+          accesses[1] = cx_sram_monitor_pkg::writes[macros[p][k]];
+        for (int port = 0; port < 2; port++)
+          foreach (accesses[port][i]) begin
+            int e;
+            int row = int'(accesses[port][i].address);
+            if (!engine_edge.exists(accesses[port][i].time_ps)) begin
+              total.off_edge++;
+              continue;
+            end
+            e = engine_edge[accesses[port][i].time_ps];
+            if (!enables[port].exists(e)) begin
+              enables[port][e] = '0;
+              rows[port][e] = row;
+            end else if (rows[port][e] != row) begin
+              rows[port][e] = -1;
+            end
+            enables[port][e][k] = 1'b1;
+          end
+      end
+
+      // schedule
+      foreach (enables[0][e]) begin
+        int r = rows[0][e];
+        int start_edge = e - r - 1;
+        int due_edge = e + WRITE_DELAY;
+        if (enables[0][e] != '1 || r < 0 || r >= ROWS) begin
+          if (!in_engine_reset(e))
+            total.partial_reads++;
+          continue;
+        end
+        if (due_edge < open_edge)
+          continue;
+        due_row[due_edge] = r;
+        due_kind[due_edge] = row_kind(p, start_edge, due_edge);
+        due_counted[due_edge] = start_edge >= open_edge && start_edge <= close_edge;
+        edges[due_edge] = 1'b1;
+      end
+      foreach (enables[1][e])
+        if (e >= open_edge)
+          edges[e] = 1'b1;
+
+      // writes against the schedule
+      foreach (outstanding[r])
+        outstanding[r] = -1;
+      foreach (edges[e]) begin
+        bit any = enables[1].exists(e);
+        bit written = any && &enables[1][e] && rows[1][e] >= 0 && rows[1][e] < ROWS;
+        bit excused = in_engine_reset(e);
+        bit on_time = 0;
+        if (any && !written && !excused)
+          total.partial_writes++;
+        if (due_row.exists(e)) begin
+          int r = due_row[e];
+          bit owed = due_kind[e] == ROW_OWED && due_counted[e];
+          if (outstanding[r] == 1)
+            total.dropped++;
+          outstanding[r] = -1;
+          if (due_kind[e] == ROW_FROZEN) begin
+            total.frozen += int'(due_counted[e]);
+          end else begin
+            on_time = written && rows[1][e] == r;
+            total.due += int'(owed);
+            total.rows += int'(owed && on_time);
+            total.optional += int'(due_kind[e] == ROW_OPTIONAL && due_counted[e]);
+            if (!on_time)
+              outstanding[r] = int'(owed);
+          end
+        end
+        if (written && !on_time) begin
+          int r = rows[1][e];
+          if (outstanding[r] >= 0) begin
+            total.deferred += int'(outstanding[r] == 1);
+            outstanding[r] = -1;
+          end else if (!excused) begin
+            total.stray++;
+          end
+        end
+      end
+      foreach (outstanding[r])
+        total.dropped += int'(outstanding[r] == 1);
+    end
+    return total;
+  endfunction
+
+  // Blocks of the last 40 engine cycles are not counted, so that a row deferred by up to 19 cycles
+  // still shows as deferred and not as dropped.
+  function automatic void report_writeback(int open_edge, bit figures);
+    int close_edge = eng_cycle - 40;
+    writeback_count_t total = count_writeback(open_edge, close_edge);
+    if (!total.complete)
+      return;
+    $display("writeback from engine edge %0d, blocks started up to edge %0d: %0d rows due, %0d on time, %0d deferred,",
+             open_edge, close_edge, total.due, total.rows, total.deferred);
+    $display("  %0d dropped, %0d not decided, %0d frozen, %0d partial writes, %0d partial reads, %0d stray writes",
+             total.dropped, total.optional, total.frozen, total.partial_writes, total.partial_reads, total.stray);
+    if (figures) begin
+      $display("FIGURE writeback_rows_due %0d", total.due);
+      $display("FIGURE writeback_rows %0d", total.rows);
+      $display("FIGURE writeback_deferred %0d", total.deferred);
+      $display("FIGURE writeback_dropped %0d", total.dropped);
+    end
+    if (total.rows != total.due || total.deferred != 0 || total.dropped != 0)
+      fail($sformatf("writeback: %0d of %0d rows on time, %0d deferred, %0d dropped", total.rows, total.due,
+                     total.deferred, total.dropped));
+    if (total.partial_writes != 0 || total.partial_reads != 0 || total.stray != 0)
+      fail($sformatf("writeback: %0d partial writes, %0d partial reads, %0d stray writes", total.partial_writes,
+                     total.partial_reads, total.stray));
+    if (total.other_accesses != 0 || total.off_edge != 0)
+      fail($sformatf("writeback: %0d writes at port A or reads at port B, %0d accesses off the engine edges",
+                     total.other_accesses, total.off_edge));
+  endfunction
+
   // RUNS
   task automatic run_workload();
     int blocks_wanted = 1040;
@@ -1151,12 +1443,14 @@ module ceroxylon_tb;
     real err_mag_first = 0.0;
     real err_mag_last = 0.0;
     realtime sustained_start;
+    int writeback_open;
     void'($value$plusargs("blocks=%d", blocks_wanted));
     void'($value$plusargs("err_delay=%d", err_delay));
     start(1, err_delay);
     configure(5, 4, err_delay);
     start_traffic();
     sustained_start = $realtime;
+    writeback_open = eng_cycle;
     wait_blocks(40);
     for (int p = 0; p < PAIRS; p++) begin
       reg_read(10'(pair_address(p, ADDR_ERR_MAG)), magnitude);
@@ -1198,6 +1492,8 @@ module ceroxylon_tb;
     $display("FIGURE sustained_end_ns %0.0f", $realtime);
     $display("FIGURE err_mag_start %0.1f", err_mag_first);
     $display("FIGURE err_mag_end %0.1f", err_mag_last);
+
+    report_writeback(writeback_open, 1);
   endtask
 
   // Block starts 16 engine cycles apart: the engine clock is set so that a
@@ -1762,6 +2058,9 @@ module ceroxylon_tb;
       "handshake": run_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    if (test_name != "workload")
+      report_writeback(0, 0);
 
     $display("%s: %0d blocks checked bit-exact (%0d replica columns, %0d of them saturated), %0d unused codes sent",
              test_name, checked_blocks, column_checks, saturated_replicas, unused_sent);
