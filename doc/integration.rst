@@ -1,0 +1,457 @@
+=================
+Integration notes
+=================
+
+Ceroxylon-EC sits in a strip four times as long as it is wide, between the
+transmit PCS to the north and the receive equalizer to the south, with its
+register port on the west end. It runs on three asynchronous clocks and has
+one reset pin for each. Its ports, registers and reset behaviour are given
+in the interface specification (Ceroxylon-EC interface specification), and
+its function, pipeline and floorplan in the specification (Ceroxylon-EC
+specification and plan).
+
+Figures below come from the recorded sign-off runs of both levels
+(``build/signoff/cx_pair/report.json``, ``build/signoff/ceroxylon/report.json``
+and ``runs/signoff.csv``), recorded at commit aa83379 on the layouts that
+the flow built at commit 299d441. The layouts are being rebuilt, so every
+figure here holds for that run only and will be replaced by the next
+recorded run.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Period
+     - Setup uncertainty
+     - Shift
+   * - ``clk_eng``
+     - engine, both levels
+     - 7.272 ns (137.5 MHz)
+     - 0.218 ns
+     - 40 ns
+   * - ``clk_sym``
+     - symbols, errors, replicas
+     - 8.0 ns (125 MHz)
+     - 0.24 ns
+     - 40 ns
+   * - ``clk_reg``
+     - register port
+     - 40 ns (25 MHz)
+     - 1.2 ns
+     - 40 ns
+
+The hold uncertainty is 50 ps on every clock. The three clocks are
+asynchronous to each other in both modes, and every crossing ends in a
+two-stage synchronizer or is held by a handshake. No phase relation is
+needed between them, but two frequency relations are:
+
+* ``clk_eng`` must not be slower than ``clk_sym``, because a block of 16
+  symbols needs 16 engine cycles (interface specification, section Block
+  timing).
+* ``clk_reg`` must not be slowed much below 25 MHz. When ``rst_eng_n``
+  falls, the register side blocks within three ``clk_reg`` periods, and it
+  must do so before the engine enters reset 22 engine cycles after the pin
+  (120 ns against 160 ns at the nominal clocks). Below about 20 MHz that
+  margin is gone, and the engine's delay (``DELAY`` of its
+  ``cx_reset_sync``) would have to grow.
+
+``clk_reg`` is the host's own clock at the port, or its phase. The port
+samples ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` directly in
+``cx_reg_port`` without synchronizers, so a clock derived separately from
+the host's is not allowed.
+
+Resets
+======
+
+The three reset pins are active low and asynchronous at the pins, but every
+domain enters and leaves reset on its own clock edges, a fixed number of
+edges after the pin changes. The clocks must therefore run while a reset pin
+is low, or the domain never enters reset. Each pin must be held low for the
+minimum width of the interface specification, section Resets. That width is
+counted in periods of the domain's clock and of the clocks that receive from
+it, so it grows if the chip runs any clock slower than nominal.
+
+At power-on we recommend this order:
+
+1. Start all three clocks with the three reset pins low and ``test_mode``
+   and ``scan_en`` low.
+2. Release ``rst_eng_n`` and ``rst_reg_n``. The engine is up 40 engine
+   cycles later (about 291 ns), after its reset delay and the store clear
+   (specification, section Resets).
+3. Write ERR_DELAY and the four CTRL registers. An access made before the
+   engine is up is held and acknowledged once it is.
+4. Release ``rst_sym_n``. The replicas are zero until symbol 52.
+
+Releasing ``rst_sym_n`` last keeps DROPPED and LATE_COUNT at zero after
+bring-up (interface specification, section Resets). After any later engine
+reset the host must write ERR_DELAY and CTRL again, because every register
+returns to its reset value.
+
+In ``test_mode`` each pin drives its domain's reset directly, bypassing the
+synchronizer. The pins must then be held high during shift and capture,
+except where a pattern resets on purpose.
+
+Register port
+=============
+
+The handshake, the register map and the outcome wherever the host and the
+engine meet on one register are in the interface specification, sections
+Register port, Register map and Where requests meet. The port is a
+four-phase request and acknowledge on ``clk_reg`` with a 10-bit address and
+16-bit data. The host holds address, direction and data with ``reg_req``
+until ``reg_ack`` is high, and takes ``reg_rdata`` while ``reg_ack`` is
+high. It must allow for an acknowledge well beyond the usual four
+``clk_reg`` periods while the engine is in reset or clearing its store.
+``reg_ack`` and ``reg_rdata`` come straight from flops in ``cx_reg_port``.
+
+Equalizer
+=========
+
+The replica cancels echo and NEXT only if the equalizer follows the rules of
+the specification, section LMS update, and of the interface specification,
+sections Symbols and errors and Replicas:
+
+* The equalizer subtracts ``replica_x`` from its own signal of pair x.
+* The replica of symbol n leaves the block on the ``clk_sym`` edge that
+  samples symbol n+52, and the equalizer's receive delay line is sized to
+  these 52 periods.
+* The slicer error is the slicer input minus the slicer's decision, taken
+  after the replica has been subtracted. The opposite sign drives the
+  coefficients into saturation (design review, section Second review,
+  case S1).
+* ERR_DELAY must hold L - 53, where L is the number of symbol periods from
+  a symbol's entry to the sampling of its own slicer error. L must lie in
+  53 to 68. The reset value gives L = 60, which matches the chip only by
+  chance.
+
+Only the error sampled with the last symbol of each block of 16 is used.
+
+Port budgets
+============
+
+The top-level budgets of the interface specification (section Ports) leave
+the block the rest of each period. All are counted from the clock arrival
+at a register of the block that sees the mean arrival of that clock, not
+from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Neighbor
+     - Outside
+     - Inside the block
+   * - ``tx_sym_a`` .. ``tx_sym_d``
+     - transmit PCS, north
+     - 3.2 ns
+     - 4.56 ns
+   * - ``slc_err_a`` .. ``slc_err_d``
+     - equalizer, south
+     - 3.6 ns
+     - 4.16 ns
+   * - ``replica_a`` .. ``replica_d``
+     - equalizer, south
+     - 4.0 ns
+     - 3.76 ns
+   * - ``reg_*`` in and out
+     - host, west
+     - 18 ns
+     - 20.8 ns
+   * - ``scan_in``, ``scan_out`` in shift
+     - tester, west
+     - 16 ns (40%)
+     - 22.8 ns
+   * - ``scan_in``, ``scan_out`` in function
+     - none
+     - 10% of the chain's clock period
+     -
+   * - ``scan_en``, ``test_mode``
+     - tester, west
+     - 40% of the ``clk_eng`` period
+     -
+
+The inside figure is the period less the outside budget and the setup
+uncertainty. Every port also has a minimum delay of zero, so the neighbor's
+data must not change before the clock edge as the block's registers see it.
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in both levels'
+constraints.
+
+The chip's clock tree must therefore deliver each neighbor's clock with the
+same insertion delay as the block's own registers, or the budgets move by
+the difference. The recorded top run measured these mean arrivals (figures
+``clock_arrival_*`` in ``build/signoff/ceroxylon/report.json``):
+
+=============  ==========  =============  ==========
+Clock          Slow (ns)   Typical (ns)   Fast (ns)
+=============  ==========  =============  ==========
+``clk_eng``    2.289       1.429          0.951
+``clk_sym``    2.899       1.977          1.424
+``clk_reg``    0.559       0.347          0.226
+=============  ==========  =============  ==========
+
+Partition budget
+----------------
+
+Every data port of ``cx_pair`` meets a top-level flop placed at the
+partition's edge. The symbol bus stages, the error copy and the settings
+pipeline drive its inputs, and the replica buffer and status pipeline take
+its outputs. Each such path is therefore flop to flop across the edge, and
+we split the engine period into 40% for the top's side (2.909 ns), 40% for
+the partition's side and 20% (1.454 ns) for the channel wire and the skew
+between the two clock trees. ``constraints/cx_pair.sdc`` sets the top's 40%
+as the input and output delay of every partition port, and sign-off holds
+the partition to the same shares.
+
+The partition's own run checks only the outside share, so its side is timed
+against 4.145 ns (60% of the period less the setup uncertainty). The 20% is
+kept only by the top's run against the partition's timing views, and by the
+flat timing across both levels. Three port groups do not meet a flop at the
+edge: ``ready`` (combined over the four partitions into the engine's up
+flag), ``rst_eng_n`` (from the engine's reset synchronizer) and the scan
+ports. They take the same budget.
+
+Scan
+====
+
+Every flop of both levels is on one of 19 chains, each within one clock
+domain. None ends on a synchronizer's first stage. The partitions' chains
+run straight from the top's scan ports, so the chains at the ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops per chain
+   * - 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk_eng``, ``u_pair_a``
+     - 1,133, 1,133, 1,133, 1,134
+   * - 4 to 7
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - ``clk_eng``, ``u_pair_b``
+     - as chains 0 to 3
+   * - 8 to 11
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - ``clk_eng``, ``u_pair_c``
+     - as chains 0 to 3
+   * - 12 to 15
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - ``clk_eng``, ``u_pair_d``
+     - as chains 0 to 3
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk_eng``, top
+     - 2,471
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk_sym``, top
+     - 340
+   * - 18
+     - ``scan_in[18]``, ``scan_out[18]``
+     - ``clk_reg``, top
+     - 60
+
+The lengths are those that the scan stage wrote for the layouts of commit
+299d441 (``build/flow/cx_pair/scan_chains.txt`` and
+``build/flow/ceroxylon/scan_chains.txt``), 21,003 flops in all. Chain 16
+sets the shift time, 2,471 cycles or 98.8 us a load at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - function
+     - 0
+     - 0
+     - reset synchronizers and clock gates work
+   * - shift
+     - 1
+     - 1
+     - every clock at 25 MHz, all clock gates open, resets straight from the
+       pins
+   * - capture
+     - 1
+     - 0
+     - functional paths, clock gates open, resets straight from the pins
+
+Sign-off times ``func`` and ``shift``. Capture has no mode of its own, since
+it runs the functional paths, which ``func`` times at full speed. The
+macros are not on any chain. Scan shift can write rows 0 to 15 of the
+coefficient store (see the memory map), so the block must get an engine
+reset with ``test_mode`` low after any scan test and before functional use.
+
+Power and IR drop
+=================
+
+The static IR-drop limit of the specification is 3% per rail for the block,
+shared as 1.5% in the partition and 1.4% at the top (sign-off limits of each
+level), because the two drops add. Power is that of the sustained run
+(testbench run ``workload``, activity from 2,073 to 144,471 ns, 1,108
+blocks) at the typical corner, 1.20 V and 25 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cx_pair``
+     - ``ceroxylon``
+     - Both levels
+   * - IR drop VDD
+     - 0.524% (6.29 mV)
+     - 0.099% (1.18 mV)
+     - 0.623% (7.5 mV)
+   * - IR drop VSS
+     - 0.122% (1.46 mV)
+     - 0.117% (1.40 mV)
+     - 0.238% (2.9 mV)
+   * - Limit per rail
+     - 1.5%
+     - 1.4%
+     - under 3%
+   * - Power
+     - 95.39 mW, of which 24.14 mW in the four macros and 17.32 mW in the
+       clock tree
+     - 399.8 mW, of which 381.6 mW in the four partitions
+     -
+
+The drops per level come from sign-off's ``ir`` check in the two reports
+above, and the sum from ``scripts/ir_sum/ir_sum.py``, which we ran on them:
+
+.. code-block:: text
+
+   PASS VDD: 0.524% partition + 0.099% top = 0.623% (7.5 mV), limit under 3.0%
+   PASS VSS: 0.122% partition + 0.117% top = 0.238% (2.9 mV), limit under 3.0%
+
+Each level is analysed with ideal supplies at its own pins (the partition at
+its TopMetal1 pins, the top at its TopMetal2 pins). The chip's drop up to
+the top's TopMetal2 pins is not included and adds to these figures. The
+power activity comes from a simulation without cell delays, so glitch power
+is left out.
+
+SRAM views and hold
+===================
+
+The partition is timed with these Liberty files at each corner. The flow
+reads them from the run-time copy of the kit and sign-off from the installed
+copies. The top reads the partition's timing views, which are written from
+the same set.
+
+=================  =====================================  =============================================
+Corner             Standard cells                         SRAM
+=================  =====================================  =============================================
+slow, 1.08 V       ``sg13g2_stdcell_slow_1p08V_125C``     ``RM_IHPSG13_2P_64x32_c2_slow_1p08V_125C``
+                   (125 C)                                (125 C)
+typical, 1.20 V    ``sg13g2_stdcell_typ_1p20V_25C``       ``RM_IHPSG13_2P_64x32_c2_typ_1p20V_25C``
+                   (25 C)                                 (25 C)
+fast, 1.32 V       ``sg13g2_stdcell_fast_1p32V_m40C``     ``RM_IHPSG13_2P_64x32_c2_fast_1p32V_m55C``
+                   (-40 C)                                (-55 C)
+=================  =====================================  =============================================
+
+The temperatures are those in the headers of the Liberty files
+(``nom_temperature`` and the operating conditions). The kit has no SRAM
+view at -40 C, so the fast corner times the macros 15 C colder than the
+cells around them, and hold is tightest at this corner. The macro's
+clock-to-output and its hold requirements at its pins are therefore the
+-55 C values, and how far they differ at -40 C is not known from the kit. In
+the recorded partition run the worst hold slack at a macro input at the
+fast corner is +0.145 ns (``B_DIN[31]`` of
+``u_store/g_macro[0].u_macro/u_sram``, from ``u_update/write_data[31]``)
+and +1.186 ns on the read data into the row register
+(``build/signoff/cx_pair/timing/func/fast_1p32V_m40C/sta.tsv``). Those
+margins must cover the difference. A chip sign-off at -40 C with its own
+SRAM views must time these paths again.
+
+Recorded results
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Replica latency
+     - 52 symbol periods (every replica)
+     - ``bench_replica_latency``
+   * - Engine cycles per block, sustained
+     - 16
+     - ``bench_block_cycles``
+   * - Blocks checked bit-exact in the sustained run
+     - 1,108
+     - ``bench_sustained_blocks``
+   * - Error magnitude over the run (ERR_MAG)
+     - 293 to 78.2
+     - ``bench_err_mag_start``, ``bench_err_mag_end``
+
+These are the testbench's figures in the recorded runs of both levels,
+which agree. The testbench of those runs did not count writebacks. In that
+run, that no writeback was dropped rests on the bit-exact replicas and on
+the fixed schedule of the memory map, and that none was deferred on the
+schedule alone.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``cx_pair``
+     - ``ceroxylon``
+   * - Netlist
+     - ``build/flow/cx_pair/final.v``
+     - ``build/flow/ceroxylon/final.v``
+   * - GDS
+     - ``build/flow/cx_pair/final.gds``
+     - ``build/flow/ceroxylon/final.gds``
+   * - SPEF, slow and fast
+     - ``build/flow/cx_pair/final_slow.spef``, ``final_fast.spef``
+     - ``build/flow/ceroxylon/final_slow.spef``, ``final_fast.spef``
+   * - LEF
+     - ``build/flow/cx_pair/views/cx_pair.lef``
+     - not built
+   * - Liberty
+     - ``build/flow/cx_pair/views/cx_pair_{slow,typ,fast}.lib``
+     - not built
+   * - SDC
+     - ``constraints/cx_pair.sdc``
+     - ``constraints/ceroxylon.sdc``
+
+``make cx_pair_gds cx_pair_views ceroxylon_gds`` builds them. The flow of
+commit 299d441 writes no abstract or timing model of the top, so with these
+views the chip must time the top from its netlist and SPEF with the
+partition's views. The coefficient store is described in the
+memory map.
+
+Still to do at chip level
+=========================
+
+The block is not signed off. Its open items stand in the sign-off pending
+list with their figures, and the README (section Status) sums them up.
+Beyond those, the chip team must:
+
+* balance each neighbor's clock to the block's mean arrivals above, or
+  re-derive the port budgets
+* keep ``clk_eng`` at or above ``clk_sym`` and ``clk_reg`` near 25 MHz, and
+  feed ``clk_reg`` from the host's own clock
+* run the clocks through every reset, hold each pin for its minimum width
+  and follow the power-on order above
+* measure L for its receive path and write ERR_DELAY and CTRL after every
+  engine reset
+* connect the equalizer with the replica subtracted and the error sign as
+  above
+* hold ``test_mode`` and ``scan_en`` low in function, connect the 19 chains
+  and reset the engine after scan
+* feed VDD and VSS to the top's TopMetal2 pins and add the chip's own drop
+  to the block's figures
+* time the macros' hold at -40 C with the margins above in mind
+* replace the figures of these notes with those of the next recorded run
