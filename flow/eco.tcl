@@ -73,12 +73,15 @@ global_route -start_incremental
 # which it sized on nets without extracted wires: setup fell from -0.039 to
 # -0.815 ns. The buffers of those trees are strengthened after the repair,
 # as at the global route.
+# Nets that the repair changes are read on estimates, not extracted wires,
+# so it keeps a margin of 10%: the last partition ECO left four half-sum
+# nets up to 17% over the capacitance limit at sign-off.
 if {![info exists ::env(FLOW_ECO_DESIGN_RULES)] || $::env(FLOW_ECO_DESIGN_RULES)} {
+  set rule_options {-slew_margin 10 -cap_margin 10}
   if {[info exists max_wire_length]} {
-    repair_design -max_wire_length $max_wire_length
-  } else {
-    repair_design
+    lappend rule_options -max_wire_length $max_wire_length
   }
+  repair_design {*}$rule_options
   strengthen_trees $strong_trees $strong_tree_buffer
 }
 # Buffer removal left a fanout of 14 at a split buffer in the last trial.
