@@ -63,13 +63,13 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan ports carry data only in shift. In functional mode they keep no
-# budget outside, and their paths stay clocked over the whole period.
+# Scan ports carry data only in shift. In functional mode they keep a
+# tenth of the period outside, and the SDC times them in shift only.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -156,6 +156,7 @@ module ceroxylon_tb;
   logic reg_ack;
   logic [15:0] reg_rdata;
   logic [18:0] scan_out;
+  logic [18:0] scan_in = 19'h5a5a5;
 
   ceroxylon dut (
     .clk_eng   (clk_eng),
@@ -184,9 +185,17 @@ module ceroxylon_tb;
     .reg_rdata (reg_rdata),
     .scan_en   (1'b0),
     .test_mode (test_mode),
-    .scan_in   (19'd0),
+    .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+
+  // SCAN INPUTS
+  // The scan inputs carry noise in every run, so that a path from them into
+  // the function breaks the bit-exact checks. Sign-off's functional mode
+  // leaves them untimed on this ground.
+  always @(negedge clk_eng) begin
+    scan_in <= {scan_in[17:0], scan_in[18] ^ scan_in[5]};
+  end
 
   // CLOCKS
   initial begin
