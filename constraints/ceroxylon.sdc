@@ -98,11 +98,17 @@ foreach {arguments chains} [list $engine $engine_chains $symbol 17 $register 18]
 # checks the replicas bit for bit. Nothing outside samples scan_out then.
 # Sign-off's functional mode therefore times no scan data port: a tenth of
 # the period had charged the chain ends of the far partitions 0.5 ns in flat
-# timing for a transfer that never happens. The flow keeps these paths, so
-# that hold is repaired on them for shift.
-if {$mode eq "func" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
-  set_false_path -from [get_ports {scan_in[*]}] ;# scan inputs deselected by scan_en held low in functional mode
-  set_false_path -to [get_ports {scan_out[*]}]  ;# no functional receiver samples the chain ends
+# timing for a transfer that never happens. The flow keeps their hold
+# checks, so that hold is repaired on them for shift, whose setup is met by
+# a 40 ns period.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  if {$mode eq "func"} {
+    set_false_path -from [get_ports {scan_in[*]}] ;# scan inputs deselected by scan_en held low in functional mode
+    set_false_path -to [get_ports {scan_out[*]}]  ;# no functional receiver samples the chain ends
+  }
+} else {
+  set_false_path -setup -from [get_ports {scan_in[*]}] ;# flow only: scan data moves in shift alone, at 40 ns
+  set_false_path -setup -to [get_ports {scan_out[*]}]  ;# flow only: scan data moves in shift alone, at 40 ns
 }
 
 # scan_en is timed against clk_eng, the domain of most of its registers.
