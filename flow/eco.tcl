@@ -56,6 +56,39 @@ proc electrical_figures {} {
     hold_endpoints_failing [sta::endpoint_violation_count min]]
 }
 
+# Drivers that repair_design leaves over a slew or capacitance limit take
+# the next drive strength of their cell: it left two half-sum registers at
+# 310 fF and one SRAM data input at 0.60 ns, on nets with one long wire.
+proc upsize_rule_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
+    set slash [string last / $name]
+    set pin [get_pins "[string map {[ \\[ ] \\]} [string range $name 0 $slash-1]][string range $name $slash end]"]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
+      }
+    }
+  }
+  set upsized 0
+  foreach inst $drivers {
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} continue
+    foreach stronger {2 4 8 16} {
+      set master [[ord::get_db] findMaster $family$stronger]
+      if {$stronger > $strength && $master ne "NULL"} {
+        $inst swapMaster $master
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "upsize_rule_violators: $upsized of [llength $drivers] drivers upsized"
+}
+
 # BEFORE
 set open_before [open_drivers]
 write_figures eco_before [dict merge [electrical_figures] [dict create open_nets [llength $open_before]]]
@@ -83,6 +116,7 @@ if {![info exists ::env(FLOW_ECO_DESIGN_RULES)] || $::env(FLOW_ECO_DESIGN_RULES)
   }
   repair_design {*}$rule_options
   strengthen_trees $strong_trees $strong_tree_buffer
+  upsize_rule_violators
 }
 # Buffer removal left a fanout of 14 at a split buffer in the last trial.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
