@@ -167,7 +167,7 @@ from the clock pin.
      - 22.8 ns
    * - ``scan_in``, ``scan_out`` in function
      - none
-     - 10% of the chain's clock period
+     - not timed (see below)
      -
    * - ``scan_en``, ``test_mode``
      - tester, west
@@ -175,7 +175,13 @@ from the clock pin.
      -
 
 The inside figure is the period less the outside budget and the setup
-uncertainty. Every port also has a minimum delay of zero, so the neighbor's
+uncertainty. In functional mode ``scan_en`` holds every scan input
+deselected and nothing outside samples ``scan_out``, so sign-off times the
+scan data ports in shift only. The SDC keeps a tenth of the period on them
+in functional mode, which sign-off requires of every port, and removes
+their paths with a false path whose reason it gives. The testbench drives
+``scan_in`` with noise in every functional run while it checks the
+replicas bit for bit. The chip must not use ``scan_out`` in function. Every port also has a minimum delay of zero, so the neighbor's
 data must not change before the clock edge as the block's registers see it.
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in both levels'
 constraints.
