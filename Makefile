@@ -58,7 +58,7 @@ early: cx_pair_place ceroxylon_synth cx_pair_early_views $(SRAM_KIT_MODEL)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES) -D pair_views=build/flow/cx_pair/early_views \
 	  --early build/flow/ceroxylon/synth.v --out build/signoff/early_ceroxylon
 
-check-scripts: cx_pair_synth ceroxylon_synth
+check-scripts: cx_pair_synth ceroxylon_synth pin-order-check
 	$(ROOT)/scripts/check_withdrawn_macro.py build/flow/cx_pair/synth.v build/flow/ceroxylon/synth.v
 	$(ROOT)/scripts/ir_sum/ir_sum.py --pair tests/cases/ir_sum_pair.json --top tests/cases/ir_sum_top.json
 	! $(ROOT)/scripts/ir_sum/ir_sum.py --pair tests/cases/ir_sum_pair.json --top tests/cases/ir_sum_top_over.json
