@@ -10,7 +10,7 @@ include $(ROOT)/flow/flow.mk
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing ir-sum utilisation signoff clean
+.PHONY: all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing ir-sum timing-agreement utilisation signoff clean
 
 all: cx_pair_place
 
@@ -72,6 +72,15 @@ flat-timing:
 ir-sum:
 	$(ROOT)/scripts/ir_sum/ir_sum.py
 
+# The flow's final slack at both corners of each level, read on the final
+# database with its extracted wires, beside sign-off's figures of the same
+# layouts (runs/closure.rst, Flow against sign-off).
+timing-agreement:
+	env FLOW_DESIGN=cx_pair openroad -no_init -threads 8 -exit $(ROOT)/scripts/records/flow_slack.tcl
+	env FLOW_DESIGN=ceroxylon FLOW_PARTITION_VIEWS=views openroad -no_init -threads 8 -exit $(ROOT)/scripts/records/flow_slack.tcl
+	$(ROOT)/scripts/records/timing_agreement.py --level cx_pair --level ceroxylon --root $(ROOT) > build/timing_agreement.rst
+	cat build/timing_agreement.rst
+
 # REGIONS AND CLOCKS
 # Utilisation of the block and of each region, and clk_eng latency across
 # both levels, once both have a clock tree.
@@ -84,7 +93,7 @@ utilisation: cx_pair_cts ceroxylon_cts
 signoff: cx_pair_gds cx_pair_views ceroxylon_gds $(SRAM_KIT_MODEL)
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
-	$(MAKE) utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing ir-sum
+	$(MAKE) utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing ir-sum timing-agreement
 
 clean:
 	rm -rf build/flow build/signoff build/verif

@@ -40,11 +40,16 @@ cx_pair_eco: cx_pair_route
 	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/extract.tcl -- \
 	  env FLOW_EXTRACT_SOURCE=route $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/extract.tcl
 	@$(STAGE) eco $(CX_PAIR)/eco.odb $(CX_PAIR)/route.odb $(CX_PAIR)/route_slow.spef $(CX_PAIR)/route_fast.spef \
-	  $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
+	  $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/parasitics.tcl \
+	  $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
+	@$(STAGE) sizing $(CX_PAIR)/sized.odb $(CX_PAIR)/eco.odb $(CX_PAIR)/eco_slow.spef $(CX_PAIR)/eco_fast.spef \
+	  $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/parasitics.tcl \
+	  $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/sizing.tcl -- \
+	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/sizing.tcl
 
 cx_pair_final: cx_pair_eco
-	@$(STAGE) final $(CX_PAIR)/final.odb $(CX_PAIR)/eco.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
+	@$(STAGE) final $(CX_PAIR)/final.odb $(CX_PAIR)/sized.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
 	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 

@@ -3,7 +3,7 @@ source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
 source $root/flow/parasitics.tcl
 
-read_db $work/eco.odb
+read_db $work/sized.odb
 source $root/flow/rc.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc

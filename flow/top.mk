@@ -47,11 +47,15 @@ ceroxylon_eco: ceroxylon_route cx_pair_views
 	  env FLOW_EXTRACT_SOURCE=route $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/extract.tcl
 	@$(STAGE) eco $(CEROXYLON)/eco.odb $(CEROXYLON)/route.odb $(CEROXYLON)/route_slow.spef $(CEROXYLON)/route_fast.spef \
 	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
-	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
 	  env FLOW_PARTITION_VIEWS=views FLOW_ECO_SETUP_MARGIN=0.3 $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
+	@$(STAGE) sizing $(CEROXYLON)/sized.odb $(CEROXYLON)/eco.odb $(CEROXYLON)/eco_slow.spef $(CEROXYLON)/eco_fast.spef \
+	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/sizing.tcl -- \
+	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/sizing.tcl
 
 ceroxylon_final: ceroxylon_eco
-	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/eco.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/sized.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
 	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
 	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 

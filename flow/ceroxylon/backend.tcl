@@ -17,6 +17,11 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 250
 set cts_region_clocks {clk_eng clk_sym}
 set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow corner
+# A clock sink farther than this from the buffer that drives it is reached
+# through one more buffer at its group's centre: sign-off read 344.8 ps of
+# slew at sinks behind leaf wires of up to 1.47 mm.
+set clock_reach 150                         ;# um
+set clock_far_buffer sg13g2_buf_4
 
 # Buffers on wires that cross a partition land over it, up to half its
 # height from the nearest free row.

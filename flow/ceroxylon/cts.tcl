@@ -158,6 +158,82 @@ foreach net [$block getNets] {
   incr split
 }
 puts "clock fanout: $split nets split"
+
+# FAR SINKS
+# In the 41.6 um north strip the tree builder left leaf buffers up to 1.47
+# mm from registers that they drive (clkbuf_5_6_0_clk_eng_north_regs at x
+# 1,607 um for the west sequencer at x 217 to 259 um), and sign-off read
+# 344.8 ps of clock slew at 55 sink pins (limit 150 ps); -repair_clock_nets
+# did not buffer those wires. Every register or clock gate farther than
+# clock_reach from the buffer that drives it moves behind one more buffer at the centre of its group: sinks
+# within clock_reach of the westmost far sink of a net form a group. A first
+# trial laid repeaters every 200 um on every long clock wire, the trunks
+# too: 581 of them put 3.2 ns of skew into clk_eng, so the trunks, whose
+# slew sign-off does not count at a sink, keep the builder's wires, and each
+# far sink gains the same single stage. The partitions' clock pins keep
+# their wires too: a second trial put a buf_4 ahead of two of them, which
+# carry 0.12 pF each, and their clock came 0.6 ns later.
+proc term_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [ord::microns_to_dbu $clock_reach]
+set far_buffer [$db findMaster $clock_far_buffer]
+set far_buffers 0
+set far_nets 0
+set farthest_sink 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [term_centre $driver] driver_x driver_y
+  set far {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {![$term isInputSignal] || [$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+    lassign [term_centre $term] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set farthest_sink [expr {max($farthest_sink, $distance)}]
+    if {$distance > $reach} {
+      lappend far [list $x $y $term]
+    }
+  }
+  if {![llength $far]} continue
+  incr far_nets
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $far] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $reach} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set stage [odb::dbInst_create $block $far_buffer clock_far_$far_buffers]
+    set output [odb::dbNet_create $block clock_far_${far_buffers}_net]
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $net
+    [$stage findITerm X] connect $output
+    foreach sink $group {
+      set term [lindex $sink 2]
+      $term disconnect
+      $term connect $output
+    }
+    place_buffer $stage $x $y
+    incr far_buffers
+  }
+}
+puts [format "far sinks: %d nets, %d buffers, farthest sink %.1f um from its driver" \
+  $far_nets $far_buffers [ord::dbu_to_microns $farthest_sink]]
 join_fences
 detailed_placement -max_displacement $legalise_distance
 
@@ -229,7 +305,7 @@ report_checks -scenes slow -path_delay max -from [get_cells $partition_instances
   -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
 report_checks -scenes fast -path_delay min -to [get_cells $partition_instances] -group_path_count 4 \
   -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
-write_figures cts_tree
+write_figures cts_tree [dict create clock_far_buffers $far_buffers clock_far_nets $far_nets]
 
 # SYMBOL BUS
 # Every bit of the symbol bus runs from a stage register along the north

@@ -23,7 +23,7 @@ def main():
     root = Path(args.root)
     rows = []
     for level in args.level:
-        flow = flow_figures(root / f"build/flow/{level}/reports/final_figures.txt")
+        flow = flow_figures(root / f"build/flow/{level}/reports/final_slack.txt")
         report = json.loads((root / f"build/signoff/{level}/report.json").read_text())["figures"]
         for corner, name in CORNERS.items():
             for check in ("setup", "hold"):
