@@ -109,6 +109,12 @@ from = ["u_reset.u_eng_up.up", "u_reset.u_sym_up.up", "u_reset.u_reg_up.up", "u_
 reason = "up flags of each domain, levels that change only around a reset"
 
 [[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan data inputs, untimed in functional mode by the SDC's false path; scan_en held low there deselects every scan input, and the testbench drives them with noise in every functional run"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo.storage"]
 reason = "a FIFO word is read only once the synchronised write pointer shows it written"
