@@ -10,12 +10,9 @@ in the interface specification (Ceroxylon-EC interface specification), and
 its function, pipeline and floorplan in the specification (Ceroxylon-EC
 specification and plan).
 
-Figures below come from the recorded sign-off runs of both levels
-(``build/signoff/cx_pair/report.json``, ``build/signoff/ceroxylon/report.json``
-and ``runs/signoff.csv``), recorded at commit aa83379 on the layouts that
-the flow built at commit 299d441. The layouts are being rebuilt, so every
-figure here holds for that run only and will be replaced by the next
-recorded run.
+Figures below come from the sign-off runs of both levels on the layouts
+that the flow built at commit dfd5939 (``runs/signoff.csv``, with the record
+in ``runs/closure.rst``).
 
 Clocks
 ======
@@ -75,7 +72,7 @@ minimum width of the interface specification, section Resets. That width is
 counted in periods of the domain's clock and of the clocks that receive from
 it, so it grows if the chip runs any clock slower than nominal.
 
-At power-on we recommend this order:
+At power-on the recommended order is:
 
 1. Start all three clocks with the three reset pins low and ``test_mode``
    and ``scan_en`` low.
@@ -181,14 +178,16 @@ scan data ports in shift only. The SDC keeps a tenth of the period on them
 in functional mode, which sign-off requires of every port, and removes
 their paths with a false path whose reason it gives. The testbench drives
 ``scan_in`` with noise in every functional run while it checks the
-replicas bit for bit. The chip must not use ``scan_out`` in function. Every port also has a minimum delay of zero, so the neighbor's
+replicas bit for bit. The chip must not use ``scan_out`` in function.
+
+Every port also has a minimum delay of zero, so the neighbor's
 data must not change before the clock edge as the block's registers see it.
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in both levels'
 constraints.
 
 The chip's clock tree must therefore deliver each neighbor's clock with the
 same insertion delay as the block's own registers, or the budgets move by
-the difference. The recorded top run measured these mean arrivals (figures
+the difference. The top's sign-off run measured these mean arrivals (figures
 ``clock_arrival_*`` in ``build/signoff/ceroxylon/report.json``):
 
 =============  ==========  =============  ==========
@@ -206,7 +205,7 @@ Every data port of ``cx_pair`` meets a top-level flop placed at the
 partition's edge. The symbol bus stages, the error copy and the settings
 pipeline drive its inputs, and the replica buffer and status pipeline take
 its outputs. Each such path is therefore flop to flop across the edge, and
-we split the engine period into 40% for the top's side (2.909 ns), 40% for
+the engine period is split into 40% for the top's side (2.909 ns), 40% for
 the partition's side and 20% (1.454 ns) for the channel wire and the skew
 between the two clock trees. ``constraints/cx_pair.sdc`` sets the top's 40%
 as the input and output delay of every partition port, and sign-off holds
@@ -264,7 +263,7 @@ run straight from the top's scan ports, so the chains at the ports are:
      - 60
 
 The lengths are those that the scan stage wrote for the layouts of commit
-299d441 (``build/flow/cx_pair/scan_chains.txt`` and
+dfd5939 (``build/flow/cx_pair/scan_chains.txt`` and
 ``build/flow/ceroxylon/scan_chains.txt``), 21,003 flops in all. Chain 16
 sets the shift time, 2,471 cycles or 98.8 us a load at 25 MHz.
 
@@ -330,7 +329,7 @@ blocks) at the typical corner, 1.20 V and 25 C.
      -
 
 The drops per level come from sign-off's ``ir`` check in the two reports
-above, and the sum from ``scripts/ir_sum/ir_sum.py``, which we ran on them:
+above, and the sum from ``scripts/ir_sum/ir_sum.py``, run on them:
 
 .. code-block:: text
 
@@ -368,10 +367,10 @@ view at -40 C, so the fast corner times the macros 15 C colder than the
 cells around them, and hold is tightest at this corner. The macro's
 clock-to-output and its hold requirements at its pins are therefore the
 -55 C values, and how far they differ at -40 C is not known from the kit. In
-the recorded partition run the worst hold slack at a macro input at the
-fast corner is +0.145 ns (``B_DIN[31]`` of
-``u_store/g_macro[0].u_macro/u_sram``, from ``u_update/write_data[31]``)
-and +1.186 ns on the read data into the row register
+the partition's sign-off run the worst hold slack at a macro input at the
+fast corner is +0.057 ns (``B_DIN[9]`` of
+``u_store/g_macro[1].u_macro/u_sram``, from ``u_update/write_data[41]``)
+and +1.178 ns on the read data into the row register
 (``build/signoff/cx_pair/timing/func/fast_1p32V_m40C/sta.tsv``). Those
 margins must cover the difference. A chip sign-off at -40 C with its own
 SRAM views must time these paths again.
@@ -398,45 +397,38 @@ Recorded results
      - 293 to 78.2
      - ``bench_err_mag_start``, ``bench_err_mag_end``
 
-These are the testbench's figures in the recorded runs of both levels,
-which agree. The testbench of those runs did not count writebacks. In that
-run, that no writeback was dropped rests on the bit-exact replicas and on
-the fixed schedule of the memory map, and that none was deferred on the
-schedule alone.
+These are the testbench's figures in the sign-off runs of both levels,
+which agree. The same run counts the coefficient writeback at the macros'
+ports (interface specification, section Writeback in the sustained run):
+70,976 rows were due, 70,976 were written on their cycle, and none was
+deferred or dropped.
 
 Hand-off views
 ==============
 
-.. list-table::
-   :header-rows: 1
+``make handoff`` writes the views of both levels from their final layouts,
+one corner or mode a session, with a header that names the generator and
+the source database. The text views are kept in ``handoff/`` of the
+repository and the rest in ``build/handoff``; ``handoff/MANIFEST.csv``
+lists every file with its size and SHA-256.
 
-   * - View
-     - ``cx_pair``
-     - ``ceroxylon``
-   * - Netlist
-     - ``build/flow/cx_pair/final.v``
-     - ``build/flow/ceroxylon/final.v``
-   * - GDS
-     - ``build/flow/cx_pair/final.gds``
-     - ``build/flow/ceroxylon/final.gds``
-   * - SPEF, slow and fast
-     - ``build/flow/cx_pair/final_slow.spef``, ``final_fast.spef``
-     - ``build/flow/ceroxylon/final_slow.spef``, ``final_fast.spef``
-   * - LEF
-     - ``build/flow/cx_pair/views/cx_pair.lef``
-     - not built
-   * - Liberty
-     - ``build/flow/cx_pair/views/cx_pair_{slow,typ,fast}.lib``
-     - not built
-   * - SDC
-     - ``constraints/cx_pair.sdc``
-     - ``constraints/ceroxylon.sdc``
+=================================  ====================  ===================
+View                               ``cx_pair``           ``ceroxylon``
+=================================  ====================  ===================
+GDS                                build                 build
+LEF, with antenna figures          repository            repository
+Liberty, slow, typical and fast    repository            repository
+Netlist, physical and simulation   build                 build
+SPEF, slow, typical and fast       build                 build
+SDC, func and shift                repository            repository
+Pin order, north and south         \-                    repository
+=================================  ====================  ===================
 
-``make cx_pair_gds cx_pair_views ceroxylon_gds`` builds them. The flow of
-commit 299d441 writes no abstract or timing model of the top, so with these
-views the chip must time the top from its netlist and SPEF with the
-partition's views. The coefficient store is described in the
-memory map.
+The read-back links the top's netlist against the hand-off LEF and Liberty
+in a fresh session and fails on a pin dropped from the partition's LEF.
+The netlist against the GDS is sign-off's LVS at each level. The pin order
+of both neighbours is written from the top's layout, and a check holds it
+to the released LEF. The coefficient store is described in the memory map.
 
 Still to do at chip level
 =========================
@@ -460,4 +452,5 @@ Beyond those, the chip team must:
 * feed VDD and VSS to the top's TopMetal2 pins and add the chip's own drop
   to the block's figures
 * time the macros' hold at -40 C with the margins above in mind
-* replace the figures of these notes with those of the next recorded run
+* take the pin order of both neighbours from ``handoff/ceroxylon``, not from
+  the bit order of the ports, which the pin placer does not keep

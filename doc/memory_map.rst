@@ -9,12 +9,12 @@ of 128 bits is eight lanes of 16 bits. Row r sits at address r of all four
 macros, and macro k holds lanes 2k and 2k+1 of every row. Port A only reads
 and port B only writes, both on ``clk_eng``.
 
-We derived the map below from the RTL (``cx_pkg``, ``cx_sram_2p64x32``,
+The map below is derived from the RTL (``cx_pkg``, ``cx_sram_2p64x32``,
 ``cx_pair_store``, ``cx_pair_sequencer``, ``cx_pair_update`` and
-``cx_pair_select``) and checked it against the specification (Ceroxylon-EC
+``cx_pair_select``) and compared with the specification (Ceroxylon-EC
 specification and plan, sections Engine pipeline and Memory map). The two
 agree. Placements are read from the partition's routed layout
-(``build/flow/cx_pair/final.def``, flow at commit 299d441).
+(``build/flow/cx_pair/final.def``, flow at commit dfd5939).
 
 Instances
 =========
@@ -338,7 +338,7 @@ these checks show:
   ``make ci`` and of ``make signoff``, runs it on both synthesised netlists
   (``build/flow/cx_pair/synth.v`` and ``build/flow/ceroxylon/synth.v``),
   and the partition's flow check runs it on the partition's.
-* We ran it on both routed netlists:
+* It was run on both routed netlists:
 
   .. code-block:: text
 
@@ -350,9 +350,9 @@ these checks show:
   instances above, and the top's holds no SRAM of its own, only the four
   ``cx_pair`` instances.
 * Sign-off's ``macros`` check names every kind of macro placed at its level. In
-  the recorded runs (``build/signoff/cx_pair/report.json`` and
-  ``build/signoff/ceroxylon/report.json``, commit aa83379 on the layouts of
-  commit 299d441) it names only ``RM_IHPSG13_2P_64x32_c2`` in the partition
+  the sign-off runs of both levels (``build/signoff/cx_pair/report.json``
+  and ``build/signoff/ceroxylon/report.json``, on the layouts of commit
+  dfd5939) it names only ``RM_IHPSG13_2P_64x32_c2`` in the partition
   and only ``cx_pair`` at the top, with every item passing.
 * The technology set-up (``flow/setup_kit.sh``) builds the run-time copy of
   the kit without any file of the withdrawn macro and stops if one remains,

@@ -125,7 +125,7 @@ History
 -------
 
 The filter reads the own pair's last 79+C = 95 symbols and each other
-pair's last 15+C = 31. We keep 96 and 32, the round sizes of the plan. The
+pair's last 15+C = 31. The plan keeps 96 and 32, its round sizes. The
 update reads back to m-L-79, so an update history beside the window keeps
 L_max - C = 52 older symbols of each pair. Each partition therefore holds
 148 own symbols and 84 symbols of each other pair, 1,200 bits, shifted by C
@@ -482,3 +482,41 @@ the macros, crossing their Metal4 supply pins) and TopMetal1. The top routes
 signals up to TopMetal1 and its power on TopMetal2, joined to the partitions'
 TopMetal1 pins. The static IR-drop limit of 3% per rail is split into 1.5% in
 the partition and 1.4% at the top.
+
+Clock trees
+-----------
+
+In the partition the tree builder clusters at most eight sinks a leaf, as
+the kit's fanout limit requires, and buffers every 100 um. The macros' clock
+pins are taken off the tree and fed from the row register's branch, through
+one buffer at each band mouth and one beside each macro, so that a macro is
+never clocked long after its row register. Tree nets with sinks on both
+sides of the middle macros are split at the band mouths like signal nets.
+Two steps then balance what the splits and the gated trees leave:
+
+* a split buffer whose loads arrive later than their siblings is hung
+  higher up its tree, by its lateness;
+* a clock gate whose registers arrive, at the middle of their spread, more
+  than 0.15 ns after the mean of every register is hung higher up the
+  ungated tree by that amount. The write gate of the update block, whose
+  own tree is nine levels deep, and the four copy gates of the upper band
+  move this way.
+
+The top splits ``clk_eng`` and ``clk_sym`` into a north and a south tree,
+each inside its strip with a root of its own, because the partitions leave
+no horizontal layer across the middle of the strip. The earlier region gets
+buffers ahead of its root until the mean arrivals of both regions match.
+Each partition's clock pin is a sink whose insertion delay is the tree
+latency in its timing view (1.29 ns at the slow corner), so the top clocks
+the partitions that much earlier than its own flops.
+
+At the closed layouts (flow at dfd5939):
+
+==========================  ==================  ==================
+Figure                      ``cx_pair``         ``ceroxylon``
+==========================  ==================  ==================
+Cells, without fill         43,310              16,326
+Cell area (um2)             666,534             308,510
+Utilization of the core     70.0%               90.2% with the
+                                                partitions
+==========================  ==================  ==================
