@@ -3,7 +3,13 @@ source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
 source $root/flow/parasitics.tcl
 
-read_db $work/sized.odb
+# The top's final database comes from its port-hold stage
+# (FLOW_FINAL_SOURCE port_hold), the partition's from sizing.
+set source sized
+if {[info exists ::env(FLOW_FINAL_SOURCE)]} {
+  set source $::env(FLOW_FINAL_SOURCE)
+}
+read_db $work/$source.odb
 source $root/flow/rc.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc

@@ -53,11 +53,15 @@ ceroxylon_eco: ceroxylon_route cx_pair_views
 	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
 	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/sizing.tcl -- \
 	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/sizing.tcl
+	@$(STAGE) port_hold $(CEROXYLON)/port_hold.odb $(CEROXYLON)/sized.odb $(CEROXYLON)/sized_slow.spef $(CEROXYLON)/sized_fast.spef \
+	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/upsize.tcl $(CEROXYLON_FLOW)/references.tcl $(CEROXYLON_FLOW)/port_hold.tcl -- \
+	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/port_hold.tcl
 
 ceroxylon_final: ceroxylon_eco
-	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/sized.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/port_hold.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
 	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
-	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
+	  env FLOW_PARTITION_VIEWS=views FLOW_FINAL_SOURCE=port_hold $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 
 # GDS AND PICTURE
 # The partition's own GDS replaces its abstract in the stream.

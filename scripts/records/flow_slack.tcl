@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
 read_parasitics final
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+# At the top the data inputs are held to sign-off's fast-corner reference
+# registers too, as the port-hold stage holds them.
+if {[file exists $root/flow/$design/references.tcl]} {
+  source $root/flow/$design/references.tcl
+  add_fast_references
+}
 
 set file [open $reports/final_slack.txt w]
 foreach scene {slow fast} {

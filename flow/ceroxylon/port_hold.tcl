@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $root/flow/$design/backend.tcl
+source $root/flow/$design/references.tcl
+source $root/flow/figures.tcl
+source $root/flow/detailed_route.tcl
+source $root/flow/parasitics.tcl
+source $root/flow/upsize.tcl
+set started [clock seconds]
+set port_hold_setup_margin 0.3              ;# ns, as the ECO's FLOW_ECO_SETUP_MARGIN
+
+# PORT HOLD ON EXTRACTED WIRES
+# A scripted ECO on the sized, routed top: the data inputs are held to the
+# register that sign-off picks as their reference at the fast corner
+# (references.tcl), hold is repaired with the ECO's margin while setup keeps
+# its 0.3 ns, and the nets of every added or moved cell are routed again.
+read_db $work/sized.odb
+source $root/flow/rc.tcl
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints $root/constraints/$design.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_parasitics sized
+set references [add_fast_references]
+report_checks -path_delay min -scenes fast -from [all_inputs] -group_path_count 5 \
+  -format full_clock_expanded -digits 3 > $reports/port_hold_before.rpt
+set before [electrical_figures]
+
+set state [layout_state]
+remove_fillers
+repair_timing -hold -hold_margin $hold_margin -setup_margin $port_hold_setup_margin
+global_route -start_incremental
+if {[catch {legalise_new_cells $state} message]} {
+  puts "port_hold: legalising with every other cell locked failed ($message), again with cells within 20 um free"
+  legalise_new_cells $state 20
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set destroyed [destroy_wires [changed_nets $state]]
+global_route -end_incremental
+puts "port_hold: wires of $destroyed nets routed again"
+route_in_detail port_hold
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_route_rounds} {
+  antenna_round port_hold
+  incr round
+}
+set violations [router_violations port_hold]
+if {$violations} {
+  error "detailed routing left $violations violations, see $reports/port_hold_drc.rpt"
+}
+set antennas [check_antennas -report_file $reports/port_hold_antennas.rpt]
+write_db $work/port_hold_unchecked.odb
+
+# AFTER
+write_parasitics port_hold
+read_parasitics port_hold
+report_checks -path_delay min -scenes fast -from [all_inputs] -group_path_count 5 \
+  -format full_clock_expanded -digits 3 > $reports/port_hold_after.rpt
+set after [electrical_figures]
+dict for {key value} $before {
+  dict set after ${key}_before $value
+}
+write_figures port_hold [dict merge $after [dict create \
+  nets_rerouted $destroyed \
+  router_violations $violations \
+  antenna_nets $antennas \
+  antenna_rounds $round \
+  port_hold_minutes [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]]
+file rename -force $work/port_hold_unchecked.odb $work/port_hold.odb
