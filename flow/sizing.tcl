@@ -5,6 +5,7 @@ source $root/flow/detailed_route.tcl
 source $root/flow/parasitics.tcl
 source $root/flow/upsize.tcl
 set started [clock seconds]
+set sizing_setup_margin 0.05                ;# ns
 
 # SIZING ON EXTRACTED WIRES
 # The ECO's design-rule repair sizes the buffers it adds on estimated wires,
@@ -24,14 +25,28 @@ foreach {layer adjustment} $layer_adjustments {
 read_parasitics eco
 set before [electrical_figures]
 
+remove_fillers
 set state [layout_state]
+global_route -start_incremental
 set upsized [upsize_rule_violators]
+
+# SETUP MARGIN
+# The partition closed at +0.004 ns of setup at sign-off, and flat timing
+# read -0.019 ns on one of its own paths (u_update to
+# u_sequencer/block_saturated), whose clock tree there starts from the
+# top's slower clock edge. Paths within sizing_setup_margin of a miss are
+# repaired, with scan_en and test_mode held as sign-off holds them, since
+# their gating checks belong to no functional path.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $sizing_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin $sizing_setup_margin
+set changed [llength [changed_nets $state]]
+puts "sizing: $changed nets changed"
+
 set destroyed 0
 set violations 0
 set round 0
-if {$upsized} {
-  remove_fillers
-  global_route -start_incremental
+if {$changed} {
   if {[catch {legalise_new_cells $state} message]} {
     puts "sizing: legalising with every other cell locked failed ($message), again with cells within 20 um free"
     legalise_new_cells $state 20
@@ -51,6 +66,11 @@ if {$upsized} {
   if {$violations} {
     error "detailed routing left $violations violations, see $reports/sizing_drc.rpt"
   }
+}
+if {!$changed} {
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
 }
 set antennas [check_antennas -report_file $reports/sizing_antennas.rpt]
 write_db $work/sized_unchecked.odb
