@@ -11,8 +11,8 @@ its function, pipeline and floorplan in the specification (Ceroxylon-EC
 specification and plan).
 
 Figures below come from the sign-off runs of both levels on the layouts
-that the flow built at commit dfd5939 (``runs/signoff.csv``, with the record
-in ``runs/closure.rst``).
+that the flow built at commit b99074c, both SIGNOFF PASS
+(``runs/signoff.csv``, with the record in ``runs/closure.rst``).
 
 Clocks
 ======
@@ -193,9 +193,9 @@ the difference. The top's sign-off run measured these mean arrivals (figures
 =============  ==========  =============  ==========
 Clock          Slow (ns)   Typical (ns)   Fast (ns)
 =============  ==========  =============  ==========
-``clk_eng``    2.289       1.429          0.951
-``clk_sym``    2.899       1.977          1.424
-``clk_reg``    0.559       0.347          0.226
+``clk_eng``    2.537       1.587          1.055
+``clk_sym``    1.918       1.196          0.801
+``clk_reg``    0.572       0.355          0.231
 =============  ==========  =============  ==========
 
 Partition budget
@@ -263,7 +263,7 @@ run straight from the top's scan ports, so the chains at the ports are:
      - 60
 
 The lengths are those that the scan stage wrote for the layouts of commit
-dfd5939 (``build/flow/cx_pair/scan_chains.txt`` and
+b99074c (``build/flow/cx_pair/scan_chains.txt`` and
 ``build/flow/ceroxylon/scan_chains.txt``), 21,003 flops in all. Chain 16
 sets the shift time, 2,471 cycles or 98.8 us a load at 25 MHz.
 
@@ -311,21 +311,21 @@ blocks) at the typical corner, 1.20 V and 25 C.
      - ``ceroxylon``
      - Both levels
    * - IR drop VDD
-     - 0.524% (6.29 mV)
-     - 0.099% (1.18 mV)
-     - 0.623% (7.5 mV)
+     - 0.880% (10.6 mV)
+     - 0.133% (1.60 mV)
+     - 1.013% (12.2 mV)
    * - IR drop VSS
-     - 0.122% (1.46 mV)
-     - 0.117% (1.40 mV)
-     - 0.238% (2.9 mV)
+     - 0.118% (1.41 mV)
+     - 0.126% (1.52 mV)
+     - 0.244% (2.9 mV)
    * - Limit per rail
      - 1.5%
      - 1.4%
      - under 3%
    * - Power
-     - 95.39 mW, of which 24.14 mW in the four macros and 17.32 mW in the
+     - 94.80 mW, of which 24.14 mW in the four macros and 17.11 mW in the
        clock tree
-     - 399.8 mW, of which 381.6 mW in the four partitions
+     - 398.8 mW, of which 379.2 mW in the four partitions
      -
 
 The drops per level come from sign-off's ``ir`` check in the two reports
@@ -333,8 +333,8 @@ above, and the sum from ``scripts/ir_sum/ir_sum.py``, run on them:
 
 .. code-block:: text
 
-   PASS VDD: 0.524% partition + 0.099% top = 0.623% (7.5 mV), limit under 3.0%
-   PASS VSS: 0.122% partition + 0.117% top = 0.238% (2.9 mV), limit under 3.0%
+   PASS VDD: 0.880% partition + 0.133% top = 1.013% (12.2 mV), limit under 3.0%
+   PASS VSS: 0.118% partition + 0.126% top = 0.244% (2.9 mV), limit under 3.0%
 
 Each level is analysed with ideal supplies at its own pins (the partition at
 its TopMetal1 pins, the top at its TopMetal2 pins). The chip's drop up to

@@ -14,7 +14,7 @@ The map below is derived from the RTL (``cx_pkg``, ``cx_sram_2p64x32``,
 ``cx_pair_select``) and compared with the specification (Ceroxylon-EC
 specification and plan, sections Engine pipeline and Memory map). The two
 agree. Placements are read from the partition's routed layout
-(``build/flow/cx_pair/final.def``, flow at commit dfd5939).
+(``build/flow/cx_pair/final.def``, flow at commit b99074c).
 
 Instances
 =========
@@ -352,7 +352,7 @@ these checks show:
 * Sign-off's ``macros`` check names every kind of macro placed at its level. In
   the sign-off runs of both levels (``build/signoff/cx_pair/report.json``
   and ``build/signoff/ceroxylon/report.json``, on the layouts of commit
-  dfd5939) it names only ``RM_IHPSG13_2P_64x32_c2`` in the partition
+  b99074c) it names only ``RM_IHPSG13_2P_64x32_c2`` in the partition
   and only ``cx_pair`` at the top, with every item passing.
 * The technology set-up (``flow/setup_kit.sh``) builds the run-time copy of
   the kit without any file of the withdrawn macro and stops if one remains,

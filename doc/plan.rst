@@ -507,16 +507,29 @@ each inside its strip with a root of its own, because the partitions leave
 no horizontal layer across the middle of the strip. The earlier region gets
 buffers ahead of its root until the mean arrivals of both regions match.
 Each partition's clock pin is a sink whose insertion delay is the tree
-latency in its timing view (1.29 ns at the slow corner), so the top clocks
-the partitions that much earlier than its own flops.
+latency in its timing view (about 1.3 ns at the slow corner), so the top
+clocks the partitions that much earlier than its own flops.
 
-At the closed layouts (flow at dfd5939):
+In the 41.6 um north strip the tree builder leaves some leaf buffers far
+from their registers, up to 1.47 mm. Every register or clock gate more than
+150 um from the buffer that drives it is therefore moved behind one more
+buffer at the centre of its group (129 buffers on 99 nets), which keeps the
+top's clock slew at 120.5 ps against the 150 ps limit. The partitions'
+clock pins keep the tree's own wires, and reach the pins with up to 0.45 ns
+of slew at the fast corner. The partitions' views assume a sharp edge
+there, so the top repairs hold into the partitions with 0.15 ns more margin
+than elsewhere.
+
+At the closed layouts (flow at b99074c):
 
 ==========================  ==================  ==================
 Figure                      ``cx_pair``         ``ceroxylon``
 ==========================  ==================  ==================
-Cells, without fill         43,310              16,326
-Cell area (um2)             666,534             308,510
+Cells, without fill         43,316              16,553
+Cell area (um2)             666,621             312,048
 Utilization of the core     70.0%               90.2% with the
                                                 partitions
+Mean clk_eng latency, slow  2.355 ns from the   2.472 ns; 4.169 ns
+                            partition's pin     over the registers
+                                                of both levels
 ==========================  ==================  ==================

@@ -103,3 +103,260 @@ Top
 The top's global route read +0.159 ns of setup, -0.005 ns of hold and no
 overflow, against -0.736 ns in the last pass, and detailed routing ended
 with 0 violations and 0 antenna nets.
+
+Partition sign-off, first pass
+==============================
+
+``signoff run signoff/cx_pair.toml --record`` on the layout of dfd5939 ended
+SIGNOFF OPEN: 27 checks pass, and electrical is open on its pending row.
+
+==========================  =====================  =====================
+Figure                      Last pass (aa83379)    This pass
+==========================  =====================  =====================
+Setup, slow (ns)            +0.056                 +0.004
+Hold, fast (ns)             -0.003                 +0.023
+Port skew, slow (ns)        0.695                  0.458
+Clock slew, typical (ps)    within 150             110.8
+Outputs over 300 fF         4 (351.4 fF)           2 (313.6 fF)
+SRAM input slew             0.611 ns of 0.595      0.594 ns of 0.595
+IR drop VDD / VSS           0.524% / 0.122%        0.880% / 0.118%
+Power, typical (mW)         95.4                   94.8
+DRC, LVS, antenna           clean                  clean
+==========================  =====================  =====================
+
+The two capacitance misses are buffers that the ECO's design-rule repair
+added on long nets (``wire9989`` and ``load_slew9988``). The repair sizes a
+new buffer on estimated wires, and the upsizing step runs before the new
+nets are routed and extracted, so neither saw the extracted load. The flow
+read 0.31 and 0.30 pF after the ECO's extraction. The second pass below
+sizes them on the ECO's own extracted wires. The VDD drop rose to 0.880% at a hold buffer beside macro 1, and
+stays within the partition's 1.5%.
+
+Second pass
+===========
+
+The machine was replaced before the first pass's top sign-off had ended, so
+both levels were built again from an empty ``build/`` by
+``make cx_pair_flow_views``, ``make cx_pair_gds cx_pair_views`` and
+``make ceroxylon_gds`` with the three changes below. The partition's stages
+up to its ECO gave the first pass's figures to the picosecond (global route
+-0.215 ns, ECO -0.239 ns and +0.034 ns), since every run is pinned at eight
+threads. The final layouts come from the flow at 659175a.
+
+Sizing on extracted wires
+-------------------------
+
+A stage after the ECO (``flow/sizing.tcl``) reads the ECO's extracted wires
+and gives every driver within 5% of a slew or capacitance limit the next
+drive strength, then routes the nets of the resized cells again. In the
+partition it upsized four drivers (``wire9993``, ``wire9989`` and
+``load_slew9988`` to ``sg13g2_buf_2``, ``u_upper/half_sum[47]`` to
+``sg13g2_sdfrbpq_2``) and rerouted 12 nets with 0 violations; the flow's
+count of outputs over a limit went from 2 to 0 and setup and hold did not
+move (-0.240 and +0.034 ns, the setup miss only on the flow's scan_en and
+test_mode gating checks, which sign-off holds constant). At the top it
+upsized none.
+
+Far clock sinks at the top
+--------------------------
+
+Sign-off had read 344.8 ps of clock slew at 55 of 2,871 sink pins at the
+typical corner, worst at ``u_sequencer/busy_done``. On the clock tree's
+database of this pass, 99 leaf nets drove registers or clock gates more
+than 150 um away, up to 1.47 mm (``clkbuf_5_7_0_clk_eng_north_regs``): in
+the 41.6 um north strip the tree builder's leaves stand far from some of
+their sinks, and ``-repair_clock_nets`` did not buffer those wires.
+
+=======  ==========================================  ============  ========  ==============================
+Trial    Change at the clock tree stage              Global route  Hold      Outcome
+=======  ==========================================  ============  ========  ==============================
+1        a repeater every 200 um on every clock      -0.100 ns     -0.154    stopped: 581 repeaters on 175
+         wire longer than 200 um, trunks too                                 nets, clk_eng skew 3.2 ns,
+                                                                             region means 4.3 and 4.5 ns
+2        one ``sg13g2_buf_4`` at the centre of each  -0.316 ns     +0.012    two partition clock pins
+         group of sinks over 150 um from their                               (0.12 pF each) behind a
+         driver, partition clock pins included                               buf_4, 0.6 ns later
+3        as 2, partition clock pins left on the      +0.077 ns     +0.030    kept: 129 buffers on 99 nets
+         tree's wires
+=======  ==========================================  ============  ========  ==============================
+
+The tool's lines of the kept trial::
+
+    far sinks: 99 nets, 129 buffers, farthest sink 1899.5 um from its driver
+    region means after balance: clk_eng {north 2.579 south 2.718} clk_sym {south 2.132 north 1.975} clk_reg {north 0.799 south 0.670}
+
+``signoff run signoff/ceroxylon.toml --only clocks,electrical,antenna`` on
+the routed top then read 120.5 ps of clock slew against the 150 ps limit,
+and the clocks check passed.
+
+Reference registers of the ports
+--------------------------------
+
+The whole top sign-off of the sized layout failed on two hold paths at the
+fast corner, where the flow's ECO had read +0.053 ns::
+
+    fail hold/func/fast_1p32V_m40C: -0.002835 ns (at least 0), slc_err_a[7] to g_pair[0].u_error/hold_err[7]$_DFF_PN0_/D; 2 of 5828 endpoints miss, by 0.005174 ns in all
+    fail hold/shift/fast_1p32V_m40C: -0.014596 ns (at least 0), scan_in[1] to u_pair_a/scan_in[1]; 3 of 5843 endpoints miss, by 0.01977 ns in all
+
+The SDC times each port against the register nearest its clock's mean
+arrival (``at_mean_arrival``). The flow's sessions load the slow and the
+fast corner together and get the register nearest the mean at both; sign-off
+times the fast corner alone and gets the register nearest the fast mean.
+The two picks differ:
+
+=========  ===========================================  =========================================
+Clock      Flow (both corners)                          Sign-off (fast corner)
+=========  ===========================================  =========================================
+clk_sym    ``g_pair[1].u_counter/position[0]``, 0.888   ``g_pair[2].u_replica/replica[4]``, 0.761
+clk_eng    ``u_reg_file/late[0]``, 1.109                ``u_sequencer/start``, 1.008
+clk_reg    ``u_reg_port/access_wdata[10]``              ``u_reset/u_reg_up/u_pin_sync/q``
+=========  ===========================================  =========================================
+
+Arrivals in ns at the fast corner. A scripted ECO stage on the sized top
+(``flow/ceroxylon/port_hold.tcl``) now gives every data input a second
+minimum delay of zero against sign-off's fast-corner register
+(``flow/ceroxylon/references.tcl``), so that hold is checked against the
+earlier of the two. With it the flow read -0.015 ns at ``scan_in[1]``, the
+figure sign-off read, and its hold repair added 21 buffers at the inputs,
+after which the worst input path read +0.053 ns. The stage's log says
+``wires of 0 nets routed again``: the repair had left the nets that it
+changed without wires, and the router routed them with 0 violations and one
+antenna round. The partition's final stage ran again for the new source
+switch in ``flow/finish.tcl`` and wrote the same database, DEF and
+netlist, byte for byte.
+
+Flat timing of the 659175a layouts
+----------------------------------
+
+Both levels passed ``signoff run`` on the layouts of 659175a except the
+top's DRC, which was still running, and ``make flat-timing`` then failed at
+both corners::
+
+    FAIL setup slow: worst slack -0.0189 ns, TNS -0.0314 ns (report build/flat_timing/slow.rpt)
+    FAIL hold fast: worst slack -0.0752 ns, TNS -0.3399 ns (report build/flat_timing/fast.rpt)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check, corner
+     - Level's own run (ns)
+     - Flat (ns)
+   * - ``u_pair_b/u_update/coef_second[112]`` to ``u_pair_b/u_sequencer/block_saturated``
+     - setup, slow
+     - +0.004 (partition's worst path)
+     - -0.019
+   * - ``g_bus[1].u_stage/q[2]`` to ``u_pair_b/u_history/new_other[98]``
+     - hold, fast
+     - +0.054 (top against the views)
+     - -0.075
+   * - ``g_bus[3].u_stage/q[4]`` to ``u_pair_d/u_history/new_other[49]``
+     - hold, fast
+     - +0.083 (top against the views)
+     - -0.043
+
+The top's tree reaches each partition's clock pin through a long wire: in
+the top's hold report ``clkbuf_1_1_3_clk_eng_north`` drives 788 fF and
+``u_pair_b/clk_eng`` sees 0.454 ns of slew at the fast corner, where the
+partition's views were written with a sharp clock edge. Inside the
+partition that edge moves the registers behind the input pins about
+0.13 ns later than the views say, and it moves the partition's own paths,
+which had 4 ps of setup margin.
+
+Two changes follow, and both levels were built again from the sizing
+stage:
+
+* the sizing stage repairs setup to a margin of 0.05 ns, with scan_en and
+  test_mode held as sign-off holds them, and hold after it;
+* the top's port-hold stage repairs hold at the partitions' input pins with
+  0.15 ns more clock uncertainty at their clock pins.
+
+A driver beside each partition's clock pin, which would remove the cause,
+changes the top's tree and was left for the next pass.
+
+Sign-off of the b99074c layouts
+-------------------------------
+
+``make cx_pair_gds cx_pair_views`` ran the partition from its sizing stage
+and ``make ceroxylon_gds`` the top from its ECO, since the partition's views
+had changed. In the partition the sizing stage found one endpoint within
+the margin and four hold endpoints, and left the flow at +0.054 ns of setup
+and +0.052 ns of hold. At the top the port-hold stage found 77 endpoints
+under the wider margin and added 10 hold buffers. Both levels then ran
+``signoff run --record`` whole, the partition first.
+
+==========================  ===================  ===================
+Figure                      ``cx_pair``          ``ceroxylon``
+==========================  ===================  ===================
+Verdict                     SIGNOFF PASS, 28     SIGNOFF PASS, 30
+                            checks               checks
+Setup, slow (ns)            +0.054               +0.226
+Hold, fast (ns)             +0.021               +0.059
+Port skew, slow (ns)        0.461                0.497
+Clock slew, typical (ps)    110.8                120.5
+Worst capacitance (fF)      277.5                284.5
+IR drop VDD / VSS           0.880% / 0.118%      0.133% / 0.126%
+Power, typical (mW)         94.8                 398.8
+DRC, LVS, antenna           clean                clean
+Mutants, all / control      26 of 30 / 19 of 20  28 of 30 / 19 of 20
+==========================  ===================  ===================
+
+Flat timing and the IR sum on these runs::
+
+    PASS setup slow: worst slack 0.0522 ns, TNS 0.0000 ns (report build/flat_timing/slow.rpt)
+    PASS hold fast: worst slack 0.0409 ns, TNS 0.0000 ns (report build/flat_timing/fast.rpt)
+    PASS VDD: 0.880% partition + 0.133% top = 1.013% (12.2 mV), limit under 3.0%
+    PASS VSS: 0.118% partition + 0.126% top = 0.244% (2.9 mV), limit under 3.0%
+
+The top's view-based hold at ``u_pair_b/sym_word[11]`` and flat timing at
+the register behind it no longer disagree in sign. Their gap is still the
+clock edge at the partitions' pins, now covered by margin rather than
+removed.
+
+Worst paths
+-----------
+
+================  ============  ==========================================================  =========
+Level             Check         Path                                                        Slack
+================  ============  ==========================================================  =========
+``cx_pair``       setup, slow   ``u_upper/half_sum[42]`` to ``u_accumulate/acc_carry[2]``   +0.054
+``cx_pair``       hold, fast    ``scan_in[1]`` to ``u_upper/half_sum[210]`` (SCD)           +0.021
+``ceroxylon``     setup, slow   ``u_reg_port/access_addr[0]`` to ``u_reg_file/mu_next[0]``  +0.226
+``ceroxylon``     hold, fast    ``u_reg_file/busy[1]`` to ``u_sequencer_west/q[3]`` (SCD)   +0.059
+flat              setup, slow   ``u_pair_b/u_upper/half_sum[42]`` to                        +0.052
+                                ``u_pair_b/u_accumulate/acc_carry[2]``
+flat              hold, fast    ``u_pair_b/u_sequencer/block_sign[0]`` to                   +0.041
+                                ``u_pair_b/u_select/s1_update[14]``
+================  ============  ==========================================================  =========
+
+Flow against sign-off
+---------------------
+
+``make timing-agreement`` reads each level's final database with its
+extracted wires, with scan_en and test_mode held, and at the top with
+sign-off's fast-corner reference registers, and sets the figures beside
+the whole sign-off runs above:
+
+============ ============ ============ ============ ============ ============
+Level        Corner       Check        Flow (ns)    Sign-off     Gap (ps)    
+============ ============ ============ ============ ============ ============
+cx_pair      slow         setup        +0.054       +0.054       +0          
+cx_pair      slow         hold         +0.175       +0.175       +0          
+cx_pair      fast         setup        +2.837       +2.876       -39         
+cx_pair      fast         hold         +0.052       +0.021       +31         
+ceroxylon    slow         setup        +0.226       +0.226       +0          
+ceroxylon    slow         hold         +0.114       +0.114       +0          
+ceroxylon    fast         setup        +3.387       +3.246       +141        
+ceroxylon    fast         hold         +0.053       +0.059       -6          
+============ ============ ============ ============ ============ ============
+
+Setup and hold at the slow corner agree to the picosecond at both levels,
+and the top's hold at the fast corner within 6 ps. The partition's hold at
+the fast corner differs by 31 ps at one input port (``scan_in[1]`` into
+``u_upper/half_sum[210]``). The partition's flow still takes the reference
+register that suits both corners, as the top's did before its port-hold
+stage, while sign-off takes the one nearest the fast mean. Setup at the
+fast corner has about 3 ns of slack at both levels. Its worst paths are
+reset recovery and input ports, which move with the same choice of
+reference register, and the gaps there (-39 and +141 ps) were not
+examined further.

@@ -13,14 +13,13 @@ Netlists, GDS and SPEF stay in ``build/handoff``. The target depends on
 ``cx_pair_gds``, ``cx_pair_views`` and ``ceroxylon_gds`` and ends with the
 read-back and the pin order check below.
 
-This record is a trial of the scripts, not the hand-off. It ran on the
-current layouts, which are not closed: the layouts from the flow at
-299d441, the same databases that sign-off read at aa83379. The commands
-were those that ``make -n handoff`` prints with ``HANDOFF`` and
-``HANDOFF_REPO`` pointed at ``build/handoff_try``, run one after another
-with 4 threads. No flow target was made. The constraints were read from
-the working tree as it stood during the trial, in which the top's
-functional scan budget is zero.
+The run recorded here is ``make handoff`` in the repository at 18:00 UTC
+on 2026-12-21, on the final layouts built by the flow at b99074c (partition
+sizing with a setup margin, top port-hold stage). Every flow stage of both
+levels was reported up to date, so no layout was rebuilt, and the sessions
+ran with 4 threads. The console log is ``build/handoff.log`` and the
+sessions' logs are in ``build/handoff/cx_pair/logs`` and
+``build/handoff/ceroxylon/logs``. The run ended with ``exit 0``.
 
 Sources
 =======
@@ -28,63 +27,88 @@ Sources
 ================================  ================================================================
 File                              SHA-256
 ================================  ================================================================
-build/flow/cx_pair/final.odb      da834b518bea20cd63baa10f38e9fd203b0c375b2c05096c3c738f939b2885a2
-build/flow/cx_pair/final.gds      4cdc7a6178895291355cf122afa7bc51fa78dda13e3a78b4944082401f2392ca
-build/flow/ceroxylon/final.odb    d7da886e0501a53364284b300370d07e2c0d76b770bdb342aadc97535880e087
-build/flow/ceroxylon/final.gds    3a9e9885571e3cc39a6ae87c45791a001f478f570fc9aa1218573c303d2acdb1
+build/flow/cx_pair/final.odb      b5e9b7668e54a834426def8357c7b332769b6523811c7fdb40a11416287a79e5
+build/flow/cx_pair/final.gds      2c5a30af7fe163a472cffb40479d4f62895131b60f5258d3f6ac15e2798cce28
+build/flow/ceroxylon/final.odb    18ac3586fca1e4cb09ffd4d0688cc594aca14a3f727c26697fcbfb40e33d51c6
+build/flow/ceroxylon/final.gds    961e70649927f5b9f3cc44384ea834d9abbb9c452a00572e01960abe5b41b802
 ================================  ================================================================
 
-These are the inputs named in both levels' sign-off reports. The
-partition's timing views in ``build/flow/cx_pair/views`` were written at
-05:57, before the view stage read its wires through a SPEF (87809f4), so
-the partition's Liberty of this trial carries no wire load.
+The digests were computed again with ``sha256sum`` and agree with the
+manifest and with the headers of the views. The partition's pair is the
+one named in the inputs of its sign-off run
+(``build/signoff/cx_pair/report.json``). The top's sign-off run had not
+written its report when this record was made, but its copy of the top
+database (``build/signoff/ceroxylon/layout/final.odb``) has the digest
+above. The partition's timing views in ``build/flow/cx_pair/views`` were
+written from the same database at 17:28 and 17:29 by the view stage, which
+reads its wires through a SPEF.
 
 Views
 =====
 
-The whole trial took 3 min 15 s. A corner's session, extraction included,
-took about 25 s for the partition (43,187 nets) and 18 s for the top
-(15,315 nets).
+The whole run took 2 min 20 s (``real 2m19.608s``). Judged by the times of
+the files written, a corner's session, extraction included, took 18 to
+19 s for the partition (43,104 nets extracted) and 12 to 15 s for the top
+(15,440 nets). The sessions' logs hold no warning or error.
 
 =======================  ==========================  ==========================  ==========
 View                     cx_pair (bytes)             ceroxylon (bytes)           Kept in
 =======================  ==========================  ==========================  ==========
-GDS (copy)               55,028,618                  76,507,018                  build
-LEF                      48,121                      35,188                      repository
-Liberty slow, typ, fast  260,334, 260,330, 260,334   156,069, 156,063, 156,067   repository
-Netlist, physical        13,518,942                  5,529,129                   build
-Netlist, simulation      9,813,246                   2,788,876                   build
-SPEF slow, typ, fast     45,212,385, 45,221,229,     16,264,589, 16,268,878,     build
-                         45,238,295                  16,276,221
-SDC func, shift          101,567, 101,834            77,679, 84,407              repository
-Pin order north, south                               1,260, 5,047                repository
+GDS (copy)               55,091,400                  76,595,136                  build
+LEF                      55,864                      41,017                      repository
+Liberty slow, typ, fast  260,333, 260,329, 260,333   151,487, 151,470, 151,474   repository
+Netlist, physical        13,493,409                  5,521,478                   build
+Netlist, simulation      9,785,921                   2,796,774                   build
+SPEF slow, typ, fast     45,147,559, 45,156,510,     16,300,513, 16,304,761,     build
+                         45,173,875                  16,311,649
+SDC func, shift          104,217, 104,484            84,869, 83,356              repository
+Pin order north, south                               1,250, 5,037                repository
 =======================  ==========================  ==========================  ==========
 
 Notes on the views:
 
 - Every file except the GDS opens with the tool, the script and the source
   database with its digest. The GDS is a byte copy of the streamed layout,
-  so its source is named in the manifest, where both digests agree.
+  so its source is named in the manifest, where both digests agree. The
+  copies in ``handoff/`` are byte for byte those in ``build/handoff``.
 - The partition's LEF and Liberty are copies of its routed views, which
   the top's sign-off reads. The top's LEF comes from
   ``write_partition_lef`` of ``flow/partition_lef.tcl`` and obstructs
-  Metal1 to TopMetal2 over the whole die.
+  Metal1 to TopMetal2 over the whole die (4,874.88 by 1,232.28 um).
 - The top's timing model is written without the input drivers of
-  ``constraints/ceroxylon.sdc``, which has no switch for views, so the
-  session reads ``set_driving_cell`` as a no-op. With the drivers, 1,684
-  values of the typical model differ, by up to 0.23 ns.
-- The simulation netlists leave out 41,057 fill cells and 309 antenna
-  diodes of the partition and 36,613 fill cells and 2,113 diodes of the
-  top. The kit's decap cells are fill cells by their LEF class. No well
-  tap or end cap is placed.
+  ``constraints/ceroxylon.sdc`` (``set_driving_cell`` with ``sg13g2_buf_4``
+  on every input), which has no switch for views. The session reads
+  ``set_driving_cell`` as a no-op, and the header of each of the top's three
+  Liberty files says "without input drivers". How far the model moves with
+  the drivers was not measured on these layouts.
+- The simulation netlists leave out the cells below. We counted the
+  instances of each cell in the physical netlists. None of these cells is
+  in the simulation netlists, and the difference in instance count
+  (84,391 less 42,968 in the partition, 52,917 less 14,505 at the top)
+  equals each level's total. The header of each simulation netlist lists
+  the same counts.
+
+  =====================  =========  ==========
+  Cell                   cx_pair    ceroxylon
+  =====================  =========  ==========
+  sg13g2_fill_1          9,978      4,560
+  sg13g2_fill_2          9,323      4,295
+  sg13g2_fill_4          5,995      3,415
+  sg13g2_fill_8          15,775     24,090
+  Fill cells in all      41,071     36,360
+  sg13g2_antennanp       352        2,052
+  =====================  =========  ==========
+
+  The kit's decap cells are fill cells by their LEF class, but neither
+  layout has one. No well tap or end cap is placed.
 - Each SDC is ``write_sdc`` after the constraints were read with
   ``SIGNOFF_MODE`` set, so it holds that mode's case analysis on
-  ``scan_en`` and ``test_mode``. Port budgets refer to the register clock
-  pin that the constraints chose on this layout (``-reference_pin``), so
-  the SDC fits this netlist only.
-- No committed view is over 1 MB. The gzip path was tried once with the
-  threshold lowered to 200 kB: the partition's three Liberty files were
-  committed gzipped, and the read-back unpacked and read them.
+  ``scan_en`` and ``test_mode`` (0 in func, 1 in shift). Port delays of
+  both levels refer to the clock pin of a register that the constraints
+  chose on this layout (``-reference_pin``), so each SDC fits its own
+  netlist only.
+- No committed view is over 1 MB (the largest is 260,333 bytes), so
+  nothing was gzipped and the gzip path was not used in this run.
 
 Read-back
 =========
@@ -95,11 +119,11 @@ top's simulation netlist with the partition as a black box, and compares
 the pins of each abstract with its Liberty cell at every corner and the
 top's with its netlist. It then checks that every partition pin is on a
 net and every net has a driver and a load, that the top's SDC of both
-modes reads without a warning, and that every signal pin of each LEF carries a gate or
-diffusion area. The failing case takes ``sym_word[5]`` out of the
-partition's LEF (``tests/cases/handoff_drop_pin.py``). OpenROAD links that
-netlist without a message and drops the connection, which is why the pin
-and net checks exist.
+modes reads without a warning, and that every signal pin of each LEF
+carries a gate or diffusion area. The failing case takes ``sym_word[5]``
+out of the partition's LEF (``tests/cases/handoff_drop_pin.py``). OpenROAD
+links that netlist without a message and drops the connection, which is
+why the pin and net checks exist.
 
 ========================  ====================  ===========================
 Item                      Hand-off views        ``sym_word[5]`` removed
@@ -112,28 +136,31 @@ partition pins on nets    pass                  pass
 nets with a driver        pass                  pass
 nets with a load          pass                  fail, 4 nets
 SDC func, shift           pass                  pass
-antenna, cx_pair          fail, 266 of 266      fail, 265 of 265
-antenna, ceroxylon        fail, 191 of 191      fail, 191 of 191
+antenna, cx_pair          pass                  pass
+antenna, ceroxylon        pass                  pass
 ========================  ====================  ===========================
 
-From the failing case::
+The read-back of the views ends with ``read-back: PASS``. It prints no
+count for the antenna items, so we counted the LEFs by the same rule: all
+266 signal pins of the partition and all 191 of the top carry a gate or
+diffusion area. From the failing case (``build/handoff/read_back_dropped_pin.log``)::
 
     FAIL pins:cx_pair:slow: 1 only in the Liberty (sym_word[5])
-    FAIL connections:loads: 4 nets without a load (net6497, net6616, net6626, net6642)
-    read-back: FAIL, 6 item(s)
+    FAIL pins:cx_pair:typ: 1 only in the Liberty (sym_word[5])
+    FAIL pins:cx_pair:fast: 1 only in the Liberty (sym_word[5])
+    FAIL connections:loads: 4 nets without a load (net6434, net6449, net6465, net6467)
+    read-back: FAIL, 4 item(s)
 
-The read-back of the views themselves fails on the antenna figures alone::
-
-    FAIL antenna:cx_pair: 266 of 266 signal pins without gate or diffusion area (blk_start, clk_eng, ...)
-    FAIL antenna:ceroxylon: 191 of 191 signal pins without gate or diffusion area (clk_eng, clk_reg, ...)
-
-``write_partition_lef`` does not yet write antenna figures, so
-``make handoff`` stops at the read-back until it does.
-
-The netlist against the GDS is the sign-off LVS of each level on the same
-databases (``build/signoff/cx_pair/lvs``, ``build/signoff/ceroxylon/lvs``):
-84,423 instances, 43,346 nets and 268 ports compared in the partition, and
-53,106 instances, 15,401 nets and 193 ports at the top, both clean.
+The read-back does not compare the netlists with the GDS. That is done by
+sign-off's LVS of each level, which compares the netlist with the GDS. In
+the partition's whole sign-off run on the same layout
+(``build/signoff/cx_pair/report.json``, check ``lvs``) it passed, with
+84,391 instances, 43,257 nets and 268 ports compared, 0 opens and
+0 shorts. The instance count equals that of the hand-off physical
+netlist. The top's whole sign-off run on its layout
+(``build/signoff/ceroxylon/report.json``) passed LVS too, with 52,917
+instances, 15,526 nets and 193 ports compared, 0 opens and 0 shorts, and
+52,917 is the instance count of the top's hand-off physical netlist.
 
 Pin order
 =========
@@ -141,9 +168,10 @@ Pin order
 ``scripts/pin_order/pin_order.tcl`` lists every signal port on the north
 edge (transmit PCS) and on the south edge (receive equalizer) from west to
 east, with the centre of its pin, its layer, its direction and the clock of
-its input or output delay in the functional SDC. All pins are on Metal2.
-The pin placer did not keep the bits in order, so the neighbours must take
-the order from these files.
+its input or output delay in the functional SDC. All pins are on Metal2,
+at y = 1,231.92 um on the north edge and 0.36 um on the south edge. The pin
+placer did not keep the bits in order, so the neighbours must take the
+order from these files.
 
 North edge, 16 ports between 2,238.24 and 2,636.64 um:
 
@@ -161,7 +189,8 @@ Index  Port             x (um)    Direction  Clock
 =====  ===============  ========  =========  =========
 
 Each group starts at the x given and steps 0.96 um. The resets are
-asynchronous; their clock is the one that the constraints launch them at.
+asynchronous, and their clock is the one that the constraints launch them
+at.
 
 South edge, 88 ports, each pair's errors and replicas below its own
 partition:
@@ -184,29 +213,30 @@ All of them are on ``clk_sym``.
 ``scripts/pin_order/check_pin_order.py`` compares each file with the
 top's committed LEF: the same set of signal pins on that edge, position
 within 1 nm, layer and direction, and the order from west to east. Both
-files pass (16 and 88 ports). With the names of ``tx_sym_a[0]`` and
-``tx_sym_a[1]`` exchanged (``tests/cases/pin_order_swap.py``) it fails::
+files pass::
+
+    PASS .../pin_order_north.csv: 16 ports on the north edge match .../ceroxylon.lef
+    PASS .../pin_order_south.csv: 88 ports on the south edge match .../ceroxylon.lef
+
+With the names of ``tx_sym_a[0]`` and ``tx_sym_a[1]`` exchanged
+(``tests/cases/pin_order_swap.py``) it fails
+(``build/handoff/pin_order_swapped.log``)::
 
     FAIL .../pin_order_north.csv: tx_sym_a[1] at (2238.240, 1231.920), LEF (2239.200, 1231.920)
     FAIL .../pin_order_north.csv: tx_sym_a[0] at (2239.200, 1231.920), LEF (2238.240, 1231.920)
 
-The check runs in 0.2 s and needs no layout, only the committed files. It
-is run by ``make pin-order-check``, which ``make handoff`` calls.
+The check needs no layout, only the committed files. It is run by
+``make pin-order-check``, which ``make handoff`` and ``make check-scripts``
+call.
 
 Open
 ====
 
-- Both abstracts lack antenna figures, so the read-back fails.
-- The partition's views of this trial predate the wire loads. The final
-  run rewrites them through ``cx_pair_views``.
 - The timing models declare VDD and VSS as plain input pins, not as
   supply pins. The read-back matches supply pins by name only.
-- Cells and nets named after a module's net
-  (``clkbuf_4_0__f_u_reg_file/status_clk``) are not found when the SPEF is
-  read back (STA-1648 and STA-1650, 1,619 messages in the top's slow
-  session), as in the final stage's own log.
 - Only the top's simulation netlist was linked and only the top's SDC
-  read. The physical netlists, the partition's netlist and the
-  partition's SDC were not read back.
-- The pin order check is not part of ``check-scripts`` while
-  ``handoff/`` holds no committed views.
+  read. The physical netlists, the partition's netlist, the partition's
+  SDC and the SPEF files were not read back, and the hand-off GDS was
+  checked only by its digest.
+- The effect of leaving the input drivers out of the top's timing model
+  was not measured on these layouts.

@@ -7,7 +7,10 @@ slow corner with 5% OCV and 3% uncertainty; hold is at the fast corner.
 Records: trial synthesis (trial_synthesis.rst), partition floorplan
 (cx_pair_floorplan.rst), partition to clock tree (cx_pair_backend.rst), top
 level to clock tree and to GDS (ceroxylon_backend.rst), ECO on the routed
-wires of both levels (eco.rst).
+wires of both levels (eco.rst), the closure pass of both levels
+(closure.rst), writeback counting (writeback.rst) and the hand-off views
+(handoff.rst). Rows of detailed routing give no slack, since that stage's
+figures are read without extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +285,183 @@ wires of both levels (eco.rst).
      -
      - 0
      - 311,315
+   * - closure: global route, first
+     - cx_pair
+     - global route, stopped (rebuffer chain)
+     - -1.136
+     - -3.794
+     - +0.041
+     - 0
+     -
+     - 667,525
+   * - closure: global route, second
+     - cx_pair
+     - global route, stopped (stray register)
+     - -0.721
+     - -1.550
+     - +0.039
+     - 0
+     -
+     - 667,019
+   * - closure: global route, third
+     - cx_pair
+     - global route
+     - -0.215
+     - -0.383
+     - +0.049
+     - 0
+     -
+     - 665,340
+   * - closure: route
+     - cx_pair
+     - detailed route, two antenna rounds
+     -
+     -
+     -
+     -
+     - 0
+     - 665,477
+   * - closure: ECO, third
+     - cx_pair
+     - ECO routed (scan_en gating checks only)
+     - -0.239
+     - -0.623
+     - +0.034
+     -
+     - 0
+     - 666,534
+   * - closure: global route
+     - ceroxylon
+     - global route
+     - +0.159
+     - 0
+     - -0.005
+     - 0
+     -
+     - 307,445
+   * - closure: route
+     - ceroxylon
+     - detailed route, two antenna rounds
+     -
+     -
+     -
+     -
+     - 0
+     - 307,847
+   * - closure: ECO
+     - ceroxylon
+     - ECO routed, one antenna round
+     - +0.082
+     - 0
+     - +0.045
+     -
+     - 0
+     - 308,510
+   * - second pass: ECO
+     - cx_pair
+     - ECO routed (scan_en gating checks only)
+     - -0.239
+     - -0.623
+     - +0.034
+     -
+     - 0
+     - 666,534
+   * - second pass: sizing
+     - cx_pair
+     - sizing on extracted wires, 4 drivers upsized
+     - -0.240
+     -
+     - +0.034
+     -
+     - 0
+     - 666,552
+   * - second pass: far sinks, first
+     - ceroxylon
+     - global route, stopped (581 repeaters, 3.2 ns skew)
+     - -0.100
+     - -0.186
+     - -0.154
+     - 0
+     -
+     - 327,073
+   * - second pass: far sinks, second
+     - ceroxylon
+     - global route (buf_4 ahead of partition clock pins)
+     - -0.316
+     - -0.571
+     - +0.012
+     - 0
+     -
+     - 310,348
+   * - second pass: far sinks, third
+     - ceroxylon
+     - global route
+     - +0.077
+     - 0
+     - +0.030
+     - 0
+     -
+     - 309,745
+   * - second pass: route
+     - ceroxylon
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 310,126
+   * - second pass: ECO
+     - ceroxylon
+     - ECO routed
+     - +0.226
+     - 0
+     - +0.053
+     -
+     - 0
+     - 310,769
+   * - second pass: sizing
+     - ceroxylon
+     - sizing on extracted wires, 0 drivers upsized
+     - +0.226
+     - 0
+     - +0.053
+     -
+     - 0
+     - 310,769
+   * - second pass: port hold
+     - ceroxylon
+     - scripted ECO, 21 hold buffers at the inputs
+     - +0.226
+     - 0
+     - +0.053
+     -
+     - 0
+     - 311,117
+   * - final: sizing with setup margin
+     - cx_pair
+     - sizing, 4 drivers upsized, 1 setup and 4 hold repairs
+     - +0.054
+     - 0
+     - +0.052
+     -
+     - 0
+     - 666,621
+   * - final: ECO
+     - ceroxylon
+     - ECO routed, on the new partition views
+     - +0.226
+     - 0
+     - +0.053
+     -
+     - 0
+     - 310,769
+   * - final: port hold
+     - ceroxylon
+     - scripted ECO, 10 hold buffers (0.15 ns more at partition clock pins)
+     - +0.226
+     - 0
+     - +0.029
+     -
+     - 0
+     - 312,048

@@ -7,19 +7,24 @@ ceroxylon,bench_replica_latency,52
 ceroxylon,bench_sustained_blocks,1108
 ceroxylon,bench_sustained_end_ns,144471
 ceroxylon,bench_sustained_start_ns,2073
-ceroxylon,cell_area_um2,311315
+ceroxylon,bench_writeback_deferred,0
+ceroxylon,bench_writeback_dropped,0
+ceroxylon,bench_writeback_rows,70976
+ceroxylon,bench_writeback_rows_due,70976
+ceroxylon,cell_area_um2,312048
 ceroxylon,core_area_um2,5.95861e+06
 ceroxylon,die_area_um2,6.00722e+06
-ceroxylon,excepted_endpoints,2996
-ceroxylon,exceptions,16
-ceroxylon,hold_slack_ns,-0.019561
+ceroxylon,excepted_endpoints,2952
+ceroxylon,exceptions,18
+ceroxylon,hold_slack_ns,0.058602
 ceroxylon,max_delays_ns,55.272
 ceroxylon,period_ns,7.272
-ceroxylon,power_mw,399.847
-ceroxylon,setup_slack_ns,-0.062615
+ceroxylon,power_mw,398.848
+ceroxylon,setup_slack_ns,0.225641
 ceroxylon,synth_cells,10055
-ceroxylon,timed_endpoints,13831
-ceroxylon,wire_length_um,1.53606e+06
+ceroxylon,timed_endpoints,13752
+ceroxylon,wire_length_um,1.47382e+06
+ceroxylon,writeback_rows_missing,0
 cx_pair,bench_block_cycles,16
 cx_pair,bench_busy_cycles,16
 cx_pair,bench_err_mag_end,78.2
@@ -28,15 +33,19 @@ cx_pair,bench_replica_latency,52
 cx_pair,bench_sustained_blocks,1108
 cx_pair,bench_sustained_end_ns,144471
 cx_pair,bench_sustained_start_ns,2073
-cx_pair,cell_area_um2,667810
+cx_pair,bench_writeback_deferred,0
+cx_pair,bench_writeback_dropped,0
+cx_pair,bench_writeback_rows,70976
+cx_pair,bench_writeback_rows_due,70976
+cx_pair,cell_area_um2,666621
 cx_pair,core_area_um2,1.25318e+06
 cx_pair,die_area_um2,1.26616e+06
 cx_pair,excepted_endpoints,0
 cx_pair,exceptions,2
-cx_pair,hold_slack_ns,-0.00317
+cx_pair,hold_slack_ns,0.021063
 cx_pair,period_ns,7.272
-cx_pair,power_mw,95.3935
-cx_pair,setup_slack_ns,0.056328
+cx_pair,power_mw,94.8046
+cx_pair,setup_slack_ns,0.053673
 cx_pair,synth_cells,36004
 cx_pair,timed_endpoints,22266
-cx_pair,wire_length_um,2.48546e+06
+cx_pair,wire_length_um,2.44036e+06
