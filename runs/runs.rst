@@ -8,8 +8,8 @@ Records: trial synthesis (trial_synthesis.rst), partition floorplan
 (cx_pair_floorplan.rst), partition to clock tree (cx_pair_backend.rst), top
 level to clock tree and to GDS (ceroxylon_backend.rst), ECO on the routed
 wires of both levels (eco.rst), the closure pass of both levels
-(closure.rst), writeback counting (writeback.rst) and the hand-off views
-(handoff.rst). Rows of detailed routing give no slack, since that stage's
+(closure.rst), writeback counting (writeback.rst), the hand-off views
+(handoff.rst) and the surviving mutants (mutants.rst). Rows of detailed routing give no slack, since that stage's
 figures are read without extracted wires.
 
 .. list-table::

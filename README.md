@@ -1,109 +1,89 @@
 # Ceroxylon-EC
 
-Ceroxylon-EC is the echo and NEXT canceller of one 1000BASE-T port. It takes
-the four transmitted PAM5 symbol streams and the four slicer errors, and
-returns one 14-bit replica per wire pair exactly 52 symbol periods after its
-symbol entered. Each of four identical hardened partitions (`cx_pair`) holds
-an 80-tap echo canceller and three 16-tap NEXT cancellers, adapted by a
-decimated sign-error LMS, with its 128 coefficients in four
-`RM_IHPSG13_2P_64x32_c2` macros. The top level (`ceroxylon`) holds the
-symbol FIFO and bus, block sequencing, the error and replica crossings and
-the register port. The design is closed on IHP SG13G2 at 137.5 MHz in a
-strip four times as long as it is wide.
-
-![routed partition](runs/cx_pair_routed.png)
+Ceroxylon-EC is the echo and NEXT canceller of one 1000BASE-T port on IHP
+SG13G2 at 137.5 MHz. It takes the four transmitted PAM5 symbol streams and
+the four slicer errors, and returns one 14-bit replica per wire pair exactly
+52 symbol periods after its symbol entered. Each of four identical hardened
+partitions (`cx_pair`) holds an 80-tap echo canceller and three 16-tap NEXT
+cancellers, adapted by a decimated sign-error LMS, with its 128 coefficients
+in four `RM_IHPSG13_2P_64x32_c2` macros. The top level (`ceroxylon`) holds
+the symbol FIFO and bus, block sequencing, the error and replica crossings
+and the register port, in a strip four times as long as it is wide.
 
 ![routed top](runs/ceroxylon_routed.png)
 
 ## Targets and results
 
-Figures come from the flow runs named in runs/ and from `signoff run` of
-both levels. The layouts were built by the flow at 299d441, and sign-off
-ran on that tree with the pending file of b759026. Since then only the
-partition's view stage has changed (87809f4): the top's ECO and sign-off
-used views that the old stage wrote. The RTL is frozen at e371a59. Setup is at the slow
-corner with 5% OCV and 3% uncertainty, hold at the fast corner.
+Both levels are signed off: `signoff run --record` ended SIGNOFF PASS at
+`cx_pair` and at `ceroxylon` on the layouts that the flow built at b99074c
+(`make cx_pair_gds cx_pair_views ceroxylon_gds`, records in
+runs/closure.rst), and flat timing across both levels passes at both
+corners. The RTL is frozen at e371a59. Setup is at the slow corner with 5%
+OCV and 3% uncertainty, hold at the fast corner. Figures are from those
+runs unless the last column names another.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.056 ns in sign-off; top -0.063 ns at one endpoint (FIFO write enable) | signoff slack |
-| Hold | 50 ps uncertainty, fast corner | partition -0.003 ns at one scan path; top -0.020 ns at one scan input | signoff slack |
-| Throughput | one block per 16 engine cycles | 16 (every block processed at 16.02 cycles available) | bench `back_to_back` |
-| Replica latency | exactly 52 symbol periods | 52 | bench `workload` |
-| Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact, closed loop | bench `workload` |
+| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.226 ns | signoff slack |
+| Hold | 50 ps uncertainty, fast corner | partition +0.021 ns, top +0.059 ns | signoff slack |
+| Flat timing across levels | met at both corners | setup +0.052 ns slow, hold +0.041 ns fast | `make flat-timing` |
+| Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold within 6 ps at the top, 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
+| Throughput | one block per 16 engine cycles | 16 | bench `back_to_back` |
+| Replica latency | exactly 52 symbol periods | 52 (every replica) | bench `workload` |
+| Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact; 70,976 rows due, 70,976 written on time, 0 deferred, 0 dropped | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
-| Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check |
-| Cells | 17,000 a partition, 9,000 top | 43,362 a partition and 16,489 top after the ECO (36,004 and 9,371 at synthesis) | ECO stages |
-| Outline | 4:1 at 52%, fixed at RTL freeze | core 5,894,033 um2, 4,855 x 1,214 um from 52%; die laid out 4,875 x 1,232 um | specification, First sizes |
-| Utilisation | 52% at synthesis | 52.9% at synthesis, 63.8% with the trees; bands 62 to 65% | utilisation script |
+| Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check, signoff macros |
+| Cells | 17,000 a partition, 9,000 top | 43,316 a partition and 16,553 top placed (36,004 and 9,371 at synthesis) | final stages |
+| Outline | 4:1 at 52%, fixed at RTL freeze | die 4,875 x 1,232 um (6,007,217 um2, goal 5,894,033 to 6,010,000) | signoff goals |
+| Utilisation | 52% at synthesis | 52.9% at synthesis, 63.7% with the trees; partition bands 61.5 to 64.6% | utilisation script |
 | Channels | at most 30 um | 20.16 um | top floorplan |
-| Routing layers | partition Metal1-5, top to TopMetal1 | as specified, held by the floorplan check | floorplan check |
-| Global route | no overflow | 0 at both levels | global route stages |
-| Detailed route | clean | 0 router violations at both levels; antennas 0 partition, 2 top | ECO stages, signoff antenna |
-| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.524%, VSS 0.122%; top VDD 0.099%, VSS 0.117%; together VDD 0.623%, VSS 0.238% | signoff ir, IR-sum script |
-| Power | workload of the sustained run | 399.8 mW in the top's run, 95.4 mW in the partition's, typical corner | signoff power |
+| Port skew | 0.5 ns at port registers | partition 0.461 ns, top 0.497 ns | signoff clocks |
+| Clock slew | 150 ps, typical corner | partition 110.8 ps, top 120.5 ps | signoff clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 over at both levels; worst 277.5 fF partition, 284.5 fF top | signoff electrical |
+| Global and detailed route | no overflow, clean | overflow 0 and 0 router violations at both levels | route, ECO, sizing and port-hold stages |
+| Antennas | kit rules | 0 nets at both levels | signoff antenna |
+| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.880%, VSS 0.118%; top VDD 0.133%, VSS 0.126%; together VDD 1.013%, VSS 0.244% | signoff ir, `make ir-sum` |
+| Power | workload of the sustained run | partition 94.8 mW; top 398.8 mW, typical corner | signoff power |
 | DRC and LVS | clean | clean at both levels | signoff drc, lvs |
-| Coverage | 90% of lines and branches | 100% and 100% (two points excluded), in CI | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19; partition 26 and 19 | signoff mutants |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (two points excluded) | signoff coverage |
+| Mutants | 85% of all, 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | signoff mutants |
+| Scan | full scan, every chain shifts | 19 chains flush through both routed netlists, and fail on a cut link | scan-flush script |
+| Hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, memory map | built and read back (`make handoff`); doc/memory_map.rst | runs/handoff.rst |
 
 ## Status
 
-The design is not signed off. Both levels were rebuilt in this pass with a
-wire model fitted to the sign-off extraction and an ECO stage on the routed
-wires, and `signoff run` ran whole at both levels with `--record`. The top's
-run ended SIGNOFF OPEN: everything that fails there is on the pending list.
-
-The partition's run ended SIGNOFF FAIL on one item that was not yet on the
-pending list when it started: a scan hold path 3 ps short. Everything else
-that fails is listed. Its DRC, LVS, routing, antennas, grid, IR drop,
-power and gate-level runs pass.
-
 Closed:
 
-- specification, interface and review table (doc/), every review case
-  closed, the short reset pulses by the interface's minimum reset width;
-- RTL freeze at e371a59, and the outline that 52% gives (specification,
-  First sizes and RTL freeze);
+- specification, interface, review table, memory map and integration notes
+  (doc/);
+- RTL freeze at e371a59 and the outline that 52% gives;
 - bench, coverage and mutants at both levels, the model's convergence test
   and the four-state check, all in CI;
-- full scan at both levels (4 chains in each partition, 19 at the top, 16
-  of them through the partitions), and the scan flush of the routed
-  netlists at both levels, which fails on a cut link at each level;
-- global routing without overflow, detailed routing without violations,
-  GDS and routed pictures at both levels;
-- partition: setup met (+0.056 ns), DRC, LVS, antennas, grid shorts, IR
-  drop, power and clock slew;
-- top: DRC, LVS, routing, parasitics, the partition abstract (the
-  partition's layout view now obstructs its whole outline, so the top never
-  routes into it), IR drop within its share, and the top's antenna rounds
-  with routed cells locked;
-- the IR sum of both levels: VDD 0.623%, VSS 0.238%, under the 3%;
-- gate-level runs at both levels: the testbench keeps assertions off until
-  the engine reset has acted, 22 engine edges after the pin falls;
-- utilisation of the block and of each region, and clock latency across
-  levels (utilisation script).
+- both levels' layouts at SIGNOFF PASS (every check of `signoff run`,
+  `levels` included), flat timing at both corners and the IR sum;
+- full scan at both levels and its flush through both routed netlists;
+- the hand-off views of both levels, read back, with the pin order of both
+  neighbours (handoff/, runs/handoff.rst).
 
-Open, each in signoff/pending with its figure:
+Open:
 
-- partition: hold -0.003 ns on one scan path; clock port skew 0.695 ns
-  against 0.5 (the update block's write-data registers behind crossing
-  splits of a gated tree); 4 capacitance misses on the half-sum nets and
-  one SRAM input slew;
-- top: setup -0.063 ns at the FIFO's write enable and hold -0.020 ns at one
-  scan input; 14 slew and 7 capacitance misses (bus stages into the
-  partitions), which the top's ECO leaves alone; clock slew 176.5 ps at 15
-  pins; 2 antenna nets; `levels`, since the partition's run reads FAIL;
-- flat timing across both levels: setup -0.500 ns at the scan outputs and
-  hold -0.307 ns at the partitions' inputs. The top's run reads less because
-  the partition's timing views were written without wire loads (clock tree
-  path 0.93 ns where it is 1.31). The view stage now reads the extracted
-  wires, but the top in this pass was repaired and signed off against the
-  old views. Against a fast view written with wires, the top's layout reads
-  -0.569 ns of hold at `u_pair_b/sym_word[1]` (TNS -8.0 ns), so its ECO
-  must run again on the new views.
+- release 1.0: `signoff run --release` passes at both levels on these
+  layouts (SIGNOFF PASS, partition 29 and top 31 checks, `--out
+  build/signoff/release_*`), but `make signoff` has not yet run from a clean
+  checkout with an empty `build/`, so no release is declared;
+- eight surviving mutants, within the limits at both levels; each changes
+  nothing at the ports in the modes and resets that the specification
+  allows, so no bench test was found for them (runs/mutants.rst, with
+  proofs run outside the repository);
+- the top's tree reaches each partition's clock pin with up to 0.45 ns of
+  slew at the fast corner, where the partition's views assume a sharp
+  edge, so at the partitions' inputs the top's run against the views and
+  flat timing differed by 0.13 ns on the 659175a layouts (the target is
+  20 ps), and the cause remains in these. Flat
+  timing is met with 0.15 ns more hold margin at those pins
+  (runs/closure.rst), and a driver beside each pin remains to be placed.
 
-The partition's route stage keeps its own antenna rounds in this pass,
-while the top's route stage and the ECO use flow/detailed_route.tcl.
+`signoff/pending` is empty.
 
 ## Use
 
@@ -112,7 +92,8 @@ The test command, run by CI:
     make ci
 
 It needs the tools of the machine image: `signoff` (the project's sign-off
-command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+command, which judges every level; only its SIGNOFF PASS counts as signed
+off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 read_slang, Verilator, Icarus Verilog 13, KLayout, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `make ci` runs the locked-limit comparison, the model's
 convergence test, the four-state check, signoff's design, bench, mutant and
@@ -123,17 +104,21 @@ on its pass and fail cases, and signoff's early checks of both levels.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` whole at both levels, then the project's own scripts: the scan
 flush at both levels, flat timing, the IR sum, utilisation and clock
-latency across levels, the four-state check and the withdrawn-macro check.
-It takes hours and runs outside CI.
+latency across levels, the four-state check, the withdrawn-macro check and
+the flow's final slack beside sign-off's (`make timing-agreement`).
+`make handoff` writes the hand-off views of both levels from the final
+layouts (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
+mode, the pin order of both neighbours) with a manifest, and reads them
+back. Both take hours and run outside CI.
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model and its convergence test |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench and the SRAM model wrapper it counts writebacks with |
 | `constraints/` | SDC by level, mode, clock and interface |
-| `flow/` | technology set-up, synthesis settings and the Tcl stages |
-| `scripts/` | the project's own checks |
+| `flow/` | technology set-up, synthesis settings, the Tcl stages and the hand-off rules |
+| `scripts/` | the project's own checks and record scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | run table, run records, layout pictures |
