@@ -433,9 +433,9 @@ to the released LEF. The coefficient store is described in the memory map.
 Still to do at chip level
 =========================
 
-The block is not signed off. Its open items stand in the sign-off pending
-list with their figures, and the README (section Status) sums them up.
-Beyond those, the chip team must:
+Both levels pass sign-off on the layouts of b99074c, and the sign-off
+pending list is empty. The block has no release yet, and the README
+(section Status) lists what stays open. The chip team must:
 
 * balance each neighbor's clock to the block's mean arrivals above, or
   re-derive the port budgets
