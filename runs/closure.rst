@@ -313,6 +313,10 @@ the register behind it no longer disagree in sign. Their gap is still the
 clock edge at the partitions' pins, now covered by margin rather than
 removed.
 
+Every stage of these layouts was run by make from committed files, none
+restamped. At 7f685fa, ``make cx_pair_gds cx_pair_views ceroxylon_gds``
+finds all 36 stages of both levels up to date by their content hashes.
+
 Worst paths
 -----------
 
