@@ -81,8 +81,8 @@ Notes on the views:
   ``set_driving_cell`` as a no-op, and the header of each of the top's three
   Liberty files says "without input drivers". How far the model moves with
   the drivers was not measured on these layouts.
-- The simulation netlists leave out the cells below. We counted the
-  instances of each cell in the physical netlists. None of these cells is
+- The simulation netlists leave out the cells below. The instances of
+  each cell were counted in the physical netlists. None of these cells is
   in the simulation netlists, and the difference in instance count
   (84,391 less 42,968 in the partition, 52,917 less 14,505 at the top)
   equals each level's total. The header of each simulation netlist lists
@@ -141,7 +141,7 @@ antenna, ceroxylon        pass                  pass
 ========================  ====================  ===========================
 
 The read-back of the views ends with ``read-back: PASS``. It prints no
-count for the antenna items, so we counted the LEFs by the same rule: all
+count for the antenna items, so the LEFs were counted by the same rule: all
 266 signal pins of the partition and all 191 of the top carry a gate or
 diffusion area. From the failing case (``build/handoff/read_back_dropped_pin.log``)::
 

@@ -12,6 +12,14 @@ and the register port, in a strip four times as long as it is wide.
 
 ![routed top](runs/ceroxylon_routed.png)
 
+## Release
+
+Release 1.0 is the code of commit 7e9133a. `make signoff` from a clean
+checkout of it with an empty `build/` ran for 153 minutes, ended with exit
+0 and gave every figure below again, and `signoff run --release` then
+passed at both levels (runs/release.rst). The release notes
+(doc/release_notes.rst) list the hand-off contents and the open items.
+
 ## Targets and results
 
 Both levels are signed off: `signoff run --record` ended SIGNOFF PASS at
@@ -63,25 +71,27 @@ Closed:
   `levels` included), flat timing at both corners and the IR sum;
 - full scan at both levels and its flush through both routed netlists;
 - the hand-off views of both levels, read back, with the pin order of both
-  neighbours (handoff/, runs/handoff.rst).
+  neighbours (handoff/, runs/handoff.rst);
+- release 1.0: `make signoff` from a clean checkout of 7e9133a reproduced
+  every figure above, and `signoff run --release` passed at both levels
+  (SIGNOFF PASS, 29 and 31 checks; runs/release.rst).
 
-Open:
+Open, each with its reason in the release notes:
 
-- release 1.0: `signoff run --release` passes at both levels on these
-  layouts (SIGNOFF PASS, partition 29 and top 31 checks, `--out
-  build/signoff/release_*`), but `make signoff` has not yet run from a clean
-  checkout with an empty `build/`, so no release is declared;
+- at the partitions' pins the top's timing against the views and flat
+  timing differ by up to 0.335 ns at setup and 0.139 ns at hold on these
+  layouts, where the target is 20 ps: the top's tree reaches the clock
+  pins with up to 0.94 ns of slew, and the views assume a sharp edge and
+  no derates inside the partition. Flat timing passes at both corners;
+- the hand-off Liberty files hold their input setup and hold values
+  without the constraints' derates, which `write_timing_model` leaves out;
+- under the stricter antenna deck of sign-off's closing notes, 8 gate
+  shapes inside the partition reach ratios of 237.9 to 250.0, over the
+  220 that may stand (runs/release.rst); the kit's deck and sign-off pass;
 - eight surviving mutants, within the limits at both levels; each changes
   nothing at the ports in the modes and resets that the specification
   allows, so no bench test was found for them (runs/mutants.rst, with
-  proofs run outside the repository);
-- the top's tree reaches each partition's clock pin with up to 0.45 ns of
-  slew at the fast corner, where the partition's views assume a sharp
-  edge, so at the partitions' inputs the top's run against the views and
-  flat timing differed by 0.13 ns on the 659175a layouts (the target is
-  20 ps), and the cause remains in these. Flat
-  timing is met with 0.15 ns more hold margin at those pins
-  (runs/closure.rst), and a driver beside each pin remains to be placed.
+  proofs run outside the repository).
 
 `signoff/pending` is empty.
 
