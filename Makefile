@@ -10,7 +10,7 @@ include $(ROOT)/flow/flow.mk
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing ir-sum timing-agreement utilisation signoff clean
+.PHONY: all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing boundary-agreement ir-sum timing-agreement utilisation signoff clean
 
 all: cx_pair_place
 
@@ -69,6 +69,11 @@ check-scripts: cx_pair_synth ceroxylon_synth pin-order-check
 flat-timing:
 	$(ROOT)/scripts/flat_timing/run.sh
 
+# The slack through every partition pin, flat against the partitions'
+# timing views, as the top's sign-off reads them: at most 20 ps apart.
+boundary-agreement:
+	$(ROOT)/scripts/flat_timing/boundary.sh
+
 ir-sum:
 	$(ROOT)/scripts/ir_sum/ir_sum.py
 
@@ -89,11 +94,12 @@ utilisation: cx_pair_cts ceroxylon_cts
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command and the
-# project's own scripts, outside CI: hours.
+# project's own scripts, outside CI: hours. The scripts all run (-k) even
+# after one fails, and make then fails.
 signoff: cx_pair_gds cx_pair_views ceroxylon_gds $(SRAM_KIT_MODEL)
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
-	$(MAKE) utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing ir-sum timing-agreement
+	$(MAKE) -k utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing boundary-agreement ir-sum timing-agreement
 
 clean:
 	rm -rf build/flow build/signoff build/verif

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/partition_lef.tcl
+source $root/flow/view_derates.tcl
 
 # One session writes the views of one corner, named in FLOW_CORNERS, so that
 # no view takes another corner's delays.
@@ -22,7 +23,7 @@ if {[info exists ::env(FLOW_VIEW_DIR)]} {
   set views $work/$::env(FLOW_VIEW_DIR)
 }
 file mkdir $views
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_derated_model ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "typ"} {
   write_partition_lef $views/$design.lef
 }

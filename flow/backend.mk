@@ -70,7 +70,7 @@ cx_pair_gds: cx_pair_final
 # partition, its clock tree and extracted wires included.
 $(addprefix cx_pair_view_,$(CX_PAIR_CORNERS)): cx_pair_view_%: cx_pair_final
 	@$(STAGE) view_$* $(CX_PAIR)/views/cx_pair_$*.lib $(CX_PAIR)/final.odb $(CX_PAIR_SDC) \
-	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/views.tcl -- \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/view_derates.tcl $(FLOW_ROOT)/flow/views.tcl -- \
 	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/views.tcl
 

@@ -73,7 +73,7 @@ cx_pair_flow_views: $(addprefix cx_pair_flow_view_,$(CX_PAIR_CORNERS))
 
 $(addprefix cx_pair_flow_view_,$(CX_PAIR_CORNERS)): cx_pair_flow_view_%: cx_pair_global_route
 	@$(STAGE) flow_view_$* $(CX_PAIR_FLOW_VIEWS)/cx_pair_$*.lib $(CX_PAIR)/grt.odb $(CX_PAIR_SDC) \
-	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/view_derates.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
 	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 FLOW_VIEW_SOURCE=grt FLOW_VIEW_DIR=flow_views \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/abstract.tcl
 
@@ -121,6 +121,6 @@ cx_pair_early_views: $(addprefix cx_pair_early_view_,$(CX_PAIR_CORNERS))
 
 $(addprefix cx_pair_early_view_,$(CX_PAIR_CORNERS)): cx_pair_early_view_%: cx_pair_scan
 	@$(STAGE) early_view_$* $(CX_PAIR_EARLY_VIEWS)/cx_pair_$*.lib $(CX_PAIR)/scan.odb $(CX_PAIR_SDC) \
-	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/view_derates.tcl $(FLOW_ROOT)/flow/abstract.tcl -- \
 	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 FLOW_VIEW_SOURCE=scan FLOW_VIEW_DIR=early_views \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/abstract.tcl

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/partition_lef.tcl
+source $root/flow/view_derates.tcl
 source $root/flow/parasitics.tcl
 
 # One session writes the views of one corner, named in FLOW_CORNERS, so that
@@ -23,7 +24,7 @@ read_parasitics views
 # VIEWS
 set views $work/views
 file mkdir $views
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_derated_model ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "typ"} {
   write_partition_lef $views/$design.lef
 }

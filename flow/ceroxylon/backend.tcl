@@ -22,6 +22,9 @@ set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow co
 # slew at sinks behind leaf wires of up to 1.47 mm.
 set clock_reach 150                         ;# um
 set clock_far_buffer sg13g2_buf_4
+# Every partition input is driven from beside its pin (cts.tcl, PARTITION
+# PIN DRIVERS): the clock pin carries about 0.2 pF, a data pin up to 0.03 pF.
+set partition_pin_driver {clock sg13g2_buf_16 data sg13g2_buf_4}
 
 # Buffers on wires that cross a partition land over it, up to half its
 # height from the nearest free row.
@@ -41,9 +44,10 @@ set bus_repeater_buffer sg13g2_buf_4
 set bus_repeater_step 450                   ;# um, about 100 fF of wire on the upper layers
 
 # PARTITION ANTENNAS
-# The partition's abstract has no antenna values, so every net across its
-# edge gets a diode at the partition's pin and one at each gate that it
-# drives.
+# Every net across a partition's edge gets a diode at the partition's pin
+# and one at each gate that it drives. They were added while the abstract
+# had no antenna figures; it now carries its pins' gate and diffusion areas
+# (partition_lef.tcl), and no run has been made without the diodes.
 set antenna_cell sg13g2_antennanp
 set antenna_offset 2.0                      ;# um outside the keep-out
 

@@ -170,9 +170,9 @@ puts "clock fanout: $split nets split"
 # trial laid repeaters every 200 um on every long clock wire, the trunks
 # too: 581 of them put 3.2 ns of skew into clk_eng, so the trunks, whose
 # slew sign-off does not count at a sink, keep the builder's wires, and each
-# far sink gains the same single stage. The partitions' clock pins keep
-# their wires too: a second trial put a buf_4 ahead of two of them, which
-# carry 0.12 pF each, and their clock came 0.6 ns later.
+# far sink gains the same single stage. The partitions' clock pins are
+# left to the next section: a second trial put one buf_4 ahead of two of
+# them, which carry about 0.2 pF each, and their clock came 0.6 ns later.
 proc term_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -234,6 +234,68 @@ foreach net [$block getNets] {
 }
 puts [format "far sinks: %d nets, %d buffers, farthest sink %.1f um from its driver" \
   $far_nets $far_buffers [ord::dbu_to_microns $farthest_sink]]
+
+# PARTITION PIN DRIVERS
+# The partition's timing views are written with no driver on its inputs, so
+# they assume a sharp edge at every input pin: their setup, hold and clock
+# latency are single values with no slew index. At 7e9133a the tree reached
+# u_pair_b/clk_eng with 0.94 ns of slew at the slow corner
+# (clkbuf_1_1_3_clk_eng_north driving 1.0 pF of wire and two partitions'
+# pins), and data inputs came with up to 1.34 ns (a buf_1 behind 0.21 pF).
+# Flat timing then read the partition's first clock buffer 0.35 ns slower
+# than the views allow, and the two disagreed by up to 0.34 ns at setup and
+# 0.14 ns at hold through the partitions' pins. Each partition clock pin
+# and each data input therefore gets a driver of its own beside the pin,
+# which carries only the pin's load; the long wire ends at the driver's
+# input, where the top's own timing counts its slew. Hold repair may still
+# put delay cells between a driver and its pin. Two runs kept that net
+# from repair (dont_touch): without more, hold repair went back into nets
+# that the pins share with the top's own registers (0.82 ns of delay cells
+# at the root of the engine reset, 2.8 ns in the FIFO's write enable); with
+# an isolation buffer ahead of each driver as well, the ECO left the FIFO's
+# paths 2.25 ns short of setup behind long-wire buffers. Both failed in the
+# sizing stage (RSZ-0074), so the nets stay free.
+proc pin_driver_place {partition_box term master} {
+  global outside_dbu
+  set pin [$term getBBox]
+  if {[$pin yMin] > ([$partition_box yMin] + [$partition_box yMax]) / 2} {
+    set y [expr {[$partition_box yMax] + $outside_dbu}]
+  } else {
+    set y [expr {[$partition_box yMin] - $outside_dbu - [$master getHeight]}]
+  }
+  return [list [$pin xMin] $y]
+}
+set outside_dbu [ord::microns_to_dbu [expr {$macro_halo + $antenna_offset}]]
+set pin_drivers {clock 0 data 0}
+foreach name $partition_instances {
+  set partition_inst [$block findInst $name]
+  set box [$partition_inst getBBox]
+  foreach term [$partition_inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] || [$term getSigType] ni {SIGNAL CLOCK}} continue
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "data"}]
+    # A pin tied to a constant keeps its tie cell.
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    set master [$db findMaster [dict get $partition_pin_driver $kind]]
+    set pin_name [[$term getMTerm] getName]
+    set driver [odb::dbInst_create $block $master ${name}_[regsub -all {[][]} $pin_name _]_driver]
+    set pin_net [odb::dbNet_create $block [$driver getName]_net]
+    $pin_net setSigType [$net getSigType]
+    [$driver findITerm A] connect $net
+    $term disconnect
+    $term connect $pin_net
+    [$driver findITerm X] connect $pin_net
+    place_buffer $driver {*}[pin_driver_place $box $term $master]
+    dict incr pin_drivers $kind
+  }
+}
+puts "partition pin drivers: [dict get $pin_drivers clock] clock, [dict get $pin_drivers data] data"
 join_fences
 detailed_placement -max_displacement $legalise_distance
 
@@ -305,7 +367,8 @@ report_checks -scenes slow -path_delay max -from [get_cells $partition_instances
   -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
 report_checks -scenes fast -path_delay min -to [get_cells $partition_instances] -group_path_count 4 \
   -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
-write_figures cts_tree [dict create clock_far_buffers $far_buffers clock_far_nets $far_nets]
+write_figures cts_tree [dict create clock_far_buffers $far_buffers clock_far_nets $far_nets \
+  partition_clock_drivers [dict get $pin_drivers clock] partition_data_drivers [dict get $pin_drivers data]]
 
 # SYMBOL BUS
 # Every bit of the symbol bus runs from a stage register along the north

@@ -7,14 +7,12 @@ source $root/flow/parasitics.tcl
 source $root/flow/upsize.tcl
 set started [clock seconds]
 set port_hold_setup_margin 0.3              ;# ns, as the ECO's FLOW_ECO_SETUP_MARGIN
-set partition_hold_gap 0.15                 ;# ns, flat against views at the partitions' inputs
 
 # PORT HOLD ON EXTRACTED WIRES
 # A scripted ECO on the sized, routed top: the data inputs are held to the
 # register that sign-off picks as their reference at the fast corner
-# (references.tcl), hold into the partitions gets the margin below, hold is
-# repaired while setup keeps its 0.3 ns, and the nets of every added or
-# moved cell are routed again.
+# (references.tcl), hold is repaired while setup keeps its 0.3 ns, and the
+# nets of every added or moved cell are routed again.
 read_db $work/sized.odb
 source $root/flow/rc.tcl
 set_dont_use $dont_use
@@ -28,14 +26,12 @@ read_parasitics sized
 set references [add_fast_references]
 
 # PARTITION INPUTS
-# Flat timing read hold into the partitions' input registers 0.13 ns worse
-# than the top's run against their views (u_pair_b/sym_word[11] +0.054 ns
-# against the views, -0.075 ns flat, at the fast corner). The top's tree
-# reaches the partitions' clock pins with 0.45 ns of slew, and the views
-# were written with a sharp clock edge. Hold at those pins is therefore
-# repaired with that much more uncertainty.
-set_clock_uncertainty -hold [expr {$hold_margin + $partition_hold_gap}] \
-  [get_pins [lmap partition $partition_instances {string cat $partition /clk_eng}]]
+# Flat timing had read hold into the partitions' input registers 0.13 ns
+# worse than the top's run against their views, while the tree reached the
+# partitions' clock pins with up to 0.45 ns of slew at the fast corner, and
+# this stage repaired those pins with 0.15 ns more uncertainty. Each pin
+# now has a driver beside it (cts.tcl, PARTITION PIN DRIVERS), and hold at
+# the pins is repaired with the common margin alone.
 report_checks -path_delay min -scenes fast -from [all_inputs] -group_path_count 5 \
   -format full_clock_expanded -digits 3 > $reports/port_hold_before.rpt
 set before [electrical_figures]
