@@ -10,9 +10,13 @@ in the interface specification (Ceroxylon-EC interface specification), and
 its function, pipeline and floorplan in the specification (Ceroxylon-EC
 specification and plan).
 
-Figures below come from the sign-off runs of both levels on the layouts
-that the flow built at commit b99074c, both SIGNOFF PASS
-(``runs/signoff.csv``, with the record in ``runs/closure.rst``).
+Figures below come from the sign-off runs of both levels on main's
+layouts, both SIGNOFF PASS: the partition as the flow built it at commit
+b99074c and the top as the flow rebuilt it at 44a10ca
+(``runs/signoff.csv``, with the record in ``runs/closure.rst``). Release
+1.0 (the code of 7e9133a) has the same partition and the earlier top; its
+figures are in the release run record and in these notes at commit
+e134e6f.
 
 Clocks
 ======
@@ -193,9 +197,9 @@ the difference. The top's sign-off run measured these mean arrivals (figures
 =============  ==========  =============  ==========
 Clock          Slow (ns)   Typical (ns)   Fast (ns)
 =============  ==========  =============  ==========
-``clk_eng``    2.537       1.587          1.055
-``clk_sym``    1.918       1.196          0.801
-``clk_reg``    0.572       0.355          0.231
+``clk_eng``    2.695       1.678          1.116
+``clk_sym``    2.013       1.256          0.842
+``clk_reg``    0.572       0.353          0.229
 =============  ==========  =============  ==========
 
 Partition budget
@@ -262,8 +266,10 @@ run straight from the top's scan ports, so the chains at the ports are:
      - ``clk_reg``, top
      - 60
 
-The lengths are those that the scan stage wrote for the layouts of commit
-b99074c (``build/flow/cx_pair/scan_chains.txt`` and
+The lengths are those that the scan stage wrote for the partition at
+commit b99074c and the top at 44a10ca, whose scan stage comes before the
+changes since 1.0 and gave the same chains
+(``build/flow/cx_pair/scan_chains.txt`` and
 ``build/flow/ceroxylon/scan_chains.txt``), 21,003 flops in all. Chain 16
 sets the shift time, 2,471 cycles or 98.8 us a load at 25 MHz.
 
@@ -312,12 +318,12 @@ blocks) at the typical corner, 1.20 V and 25 C.
      - Both levels
    * - IR drop VDD
      - 0.880% (10.6 mV)
-     - 0.133% (1.60 mV)
-     - 1.013% (12.2 mV)
+     - 0.106% (1.28 mV)
+     - 0.986% (11.9 mV)
    * - IR drop VSS
      - 0.118% (1.41 mV)
-     - 0.126% (1.52 mV)
-     - 0.244% (2.9 mV)
+     - 0.098% (1.18 mV)
+     - 0.216% (2.6 mV)
    * - Limit per rail
      - 1.5%
      - 1.4%
@@ -325,7 +331,7 @@ blocks) at the typical corner, 1.20 V and 25 C.
    * - Power
      - 94.80 mW, of which 24.14 mW in the four macros and 17.11 mW in the
        clock tree
-     - 398.8 mW, of which 379.2 mW in the four partitions
+     - 399.7 mW, of which 379.2 mW in the four partitions
      -
 
 The drops per level come from sign-off's ``ir`` check in the two reports
@@ -333,8 +339,8 @@ above, and the sum from ``scripts/ir_sum/ir_sum.py``, run on them:
 
 .. code-block:: text
 
-   PASS VDD: 0.880% partition + 0.133% top = 1.013% (12.2 mV), limit under 3.0%
-   PASS VSS: 0.118% partition + 0.126% top = 0.244% (2.9 mV), limit under 3.0%
+   PASS VDD: 0.880% partition + 0.106% top = 0.986% (11.9 mV), limit under 3.0%
+   PASS VSS: 0.118% partition + 0.098% top = 0.216% (2.6 mV), limit under 3.0%
 
 Each level is analysed with ideal supplies at its own pins (the partition at
 its TopMetal1 pins, the top at its TopMetal2 pins). The chip's drop up to
@@ -348,7 +354,12 @@ SRAM views and hold
 The partition is timed with these Liberty files at each corner. The flow
 reads them from the run-time copy of the kit and sign-off from the installed
 copies. The top reads the partition's timing views, which are written from
-the same set.
+the same set, one corner a session. Since 1.0 each view's setup and hold
+values at the inputs include what the constraints' 5% derates take from
+the partition's own clock latency and input paths, which
+``write_timing_model`` leaves out (``flow/view_derates.tcl``); for the
+routed partition that is up to 0.22 ns at the slow corner and 0.09 ns at
+the fast one.
 
 =================  =====================================  =============================================
 Corner             Standard cells                         SRAM
@@ -433,9 +444,10 @@ to the released LEF. The coefficient store is described in the memory map.
 Still to do at chip level
 =========================
 
-Both levels pass sign-off on the layouts of b99074c, and the sign-off
-pending list is empty. The block has no release yet, and the README
-(section Status) lists what stays open. The chip team must:
+Both levels pass sign-off on main's layouts, and the sign-off pending
+list is empty. Release 1.0 is declared on the code of 7e9133a (release
+notes in ``doc/``), and the README (section Status) lists what stays
+open. The chip team must:
 
 * balance each neighbor's clock to the block's mean arrivals above, or
   re-derive the port budgets
@@ -452,5 +464,8 @@ pending list is empty. The block has no release yet, and the README
 * feed VDD and VSS to the top's TopMetal2 pins and add the chip's own drop
   to the block's figures
 * time the macros' hold at -40 C with the margins above in mind
+* keep margin at the block's inputs when timing the chip against the top's
+  Liberty, whose setup and hold values there carry no OCV derate (the
+  partition's views inside the block do, since 1.0), or time the block flat
 * take the pin order of both neighbours from ``handoff/ceroxylon``, not from
   the bit order of the ports, which the pin placer does not keep

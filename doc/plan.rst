@@ -514,22 +514,27 @@ In the 41.6 um north strip the tree builder leaves some leaf buffers far
 from their registers, up to 1.47 mm. Every register or clock gate more than
 150 um from the buffer that drives it is therefore moved behind one more
 buffer at the centre of its group (129 buffers on 99 nets), which keeps the
-top's clock slew at 120.5 ps against the 150 ps limit. The partitions'
-clock pins keep the tree's own wires, and reach the pins with up to 0.45 ns
-of slew at the fast corner. The partitions' views assume a sharp edge
-there, so the top repairs hold into the partitions with 0.15 ns more margin
-than elsewhere.
+top's clock slew at 122.0 ps against the 150 ps limit.
 
-At the closed layouts (flow at b99074c):
+The partitions' timing views hold single values written for a sharp edge
+at each input pin. Each partition's clock pin is therefore driven by an
+``sg13g2_buf_16`` beside it, and each data input by an ``sg13g2_buf_4``,
+so that the long wire of the tree or the bus ends at a driver of the top
+and the pin sees only its own load. Release 1.0 had no such drivers: its
+tree reached ``u_pair_b/clk_eng`` with 0.94 ns of slew at the slow corner,
+and the top repaired hold into the partitions with 0.15 ns more margin than
+elsewhere instead.
+
+At the closed layouts (partition built at b99074c, top at 44a10ca):
 
 ==========================  ==================  ==================
 Figure                      ``cx_pair``         ``ceroxylon``
 ==========================  ==================  ==================
-Cells, without fill         43,316              16,553
-Cell area (um2)             666,621             312,048
-Utilization of the core     70.0%               90.2% with the
+Cells, without fill         43,316              16,927
+Cell area (um2)             666,621             317,689
+Utilization of the core     70.0%               90.3% with the
                                                 partitions
-Mean clk_eng latency, slow  2.355 ns from the   2.472 ns; 4.169 ns
+Mean clk_eng latency, slow  2.355 ns from the   2.661 ns; 3.863 ns
                             partition's pin     over the registers
                                                 of both levels
 ==========================  ==================  ==================

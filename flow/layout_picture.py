@@ -15,6 +15,8 @@ for layer in view.each_layer():
     if layer.source_datatype in (22, 23) or layer.source_layer == 189:
         layer.visible = False
 
-box = view.box()
+# The picture frames the top cell, so that its shape is the layout's: the
+# view's own box is square.
+box = view.active_cellview().layout().top_cell().dbbox()
 size = int(width)
-view.save_image(out, size, int(size * box.height() / box.width()))
+view.save_image_with_options(out, size, int(size * box.height() / box.width()), 0, 1, 0, box, False)

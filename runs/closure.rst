@@ -364,3 +364,148 @@ fast corner has about 3 ns of slack at both levels. Its worst paths are
 reset recovery and input ports, which move with the same choice of
 reference register, and the gaps there (-39 and +141 ps) were not
 examined further.
+
+Partition pins against their views (after release 1.0)
+------------------------------------------------------
+
+``make boundary-agreement`` (``scripts/flat_timing/boundary.sh``) times
+the worst path through every pin of the four partitions twice, once with
+the partitions' netlists and SPEF (flat) and once with their timing views,
+as the top's sign-off times them, in sessions that read the same
+netlist, parasitics and constraints (``scripts/flat_timing/design.tcl``,
+which flat timing now shares). It fails when any of the 1,020 pins
+differs by more than 20 ps, setup at the slow corner and hold at the fast
+one. On the sign-off outputs of the b99074c layouts, those of release
+1.0, it failed at 1,006 pins for setup and 1,019 for hold::
+
+    setup slow inputs: 112 pins, flat less views from -0.335 to +0.063 ns
+    setup slow outputs: 908 pins, flat less views from -0.279 to -0.032 ns
+    hold fast inputs: 112 pins, flat less views from -0.139 to -0.026 ns
+    hold fast outputs: 908 pins, flat less views from +0.017 to +0.089 ns
+
+Two causes were found in the paths:
+
+* Slew at the pins. The views are written without input drivers, so their
+  setup, hold and clock latency are single values for a sharp edge. The
+  top's tree reached ``u_pair_b/clk_eng`` with 0.94 ns of slew at the slow
+  corner (``clkbuf_1_1_3_clk_eng_north`` driving 1.0 pF), and the
+  partition's first clock buffer then took 0.65 ns where it takes 0.11.
+  Data pins came with up to 1.34 ns (``u_pair_a/err_sign[0]`` behind a
+  buf_1 with 0.21 pF).
+* Derates. ``write_timing_model`` leaves the timing derates out: a view
+  written with the constraints' 0.95 and 1.05 and one written with none
+  are the same file. The top derates a view's clock-to-output arcs as flat
+  timing derates the cells behind them, but not its setup and hold values,
+  so the partition's clock latency and input paths count underated. At
+  ``u_pair_b/sym_word[3]`` (fast corner) the 1.136 ns of late-derated
+  latency behind the clock pin and the early-derated input path account
+  for the 65 ps between the two.
+
+The changes, each tried by ``make cx_pair_views ceroxylon_gds`` from the
+top's clock-tree stage on the partition of release 1.0:
+
+===  ====================================================  ===========================================
+Run  Change                                                Outcome
+===  ====================================================  ===========================================
+g    a driver beside every partition input pin             flow closed (setup +0.080, hold +0.054 ns);
+     (``sg13g2_buf_16`` at the clock pins, ``buf_4`` at    boundary at outputs within -0.048 to +0.079
+     136 data pins), no hold margin at the pins in the     (setup) and -0.019 to +0.012 ns (hold);
+     port-hold stage                                       inputs -0.269 and -0.066 ns; flat hold
+                                                           +0.005 ns
+h    views with the derates added to their input values    ECO 1.31 ns short of setup, sizing stopped
+     (``flow/view_derates.tcl``); driver-to-pin nets kept  (RSZ-0074): hold repair, barred from the
+     from repair                                           pin nets, put 0.82 ns of delay cells at the
+                                                           root of the engine reset and 2.8 ns in the
+                                                           FIFO's write enable
+i    as h, with an isolation buffer ahead of each data     hold cells now on the private nets, but the
+     driver                                                ECO ended 2.25 ns short behind long-wire
+                                                           buffers on the FIFO's read pointer; sizing
+                                                           stopped (RSZ-0074)
+j    drivers as in g, derated views as in h, pin nets      flow closed: ECO -2.531 ns (same long-wire
+     free                                                  buffers), the sizing stage +0.061 ns after
+                                                           upsizing five of them; hold +0.052 ns
+===  ====================================================  ===========================================
+
+The view derates are written by ``write_derated_model``: after
+``write_timing_model`` it times each input from the clock's edge at the
+port with and without the derates, and adds the difference of the worst
+slacks to that input's setup and hold values (recovery and removal for
+the reset). For the routed partition the shifts reach 0.223 ns (setup)
+and 0.200 ns (hold) at the slow corner and 0.093 and 0.084 ns at the fast
+one; each view's shifts are listed beside it
+(``build/flow/cx_pair/views/cx_pair_CORNER_derates.txt``).
+
+On run j's flow outputs the comparison reads::
+
+    setup slow inputs: 112 pins, flat less views from -0.128 to -0.002 ns
+    setup slow outputs: 908 pins, flat less views from -0.046 to +0.083 ns
+    FAIL setup slow: 275 of 1020 pins differ by more than 0.020 ns, most -0.128 ns at u_pair_d/mu_next[2]
+    hold fast inputs: 112 pins, flat less views from -0.000 to +0.033 ns
+    hold fast outputs: 908 pins, flat less views from -0.020 to +0.012 ns
+    FAIL hold fast: 22 of 1020 pins differ by more than 0.020 ns, most +0.033 ns at u_pair_d/mu_next[2]
+
+Hold now agrees within 33 ps at every pin, and where it differs by more
+than 20 ps the views are the stricter. Setup still differs by up to
+0.128 ns at inputs where hold repair put a delay cell between the pin's
+driver and the pin, whose slow edge the views do not see: in run j's
+final database 55 of the 140 driven partition inputs hang on a
+``sg13g2_dlygate4sd3_1`` (``u_pair_d/mu_next[2]``, 4.9 ns of slack), and
+by up to 0.083 ns at outputs that drive long top wires from the
+partition's ``buf_1`` output buffers. The target of 20 ps is not met.
+
+The ECO stage's design-rule repair sizes its long-wire buffers on
+estimated wires (the ECO's own comment names that risk), and in runs i and
+j it left the FIFO's read-pointer paths 2.25 and 2.53 ns short until the
+sizing stage upsized those buffers. Run g, with the same ECO, ended
++0.080 ns. That stage was not changed here.
+
+Sign-off of the 44a10ca top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's layout is that of b99074c; its views were written again
+with the derates. ``signoff run --record`` of the top on run j's layout
+(the flow at 44a10ca) and the scripts that follow it:
+
+==========================  ===================  ===================
+Figure                      ``ceroxylon``        Release 1.0
+==========================  ===================  ===================
+Verdict                     SIGNOFF PASS, 30     SIGNOFF PASS, 30
+                            checks               checks
+Setup, slow (ns)            +0.061               +0.226
+Hold, fast (ns)             +0.052               +0.059
+Port skew, function (ns)    0.296 (``clk_sym``)  0.306
+Port skew, shift (ns)       0.569 (``clk_eng``,  0.497
+                            limit 1.2)
+Clock slew, typical (ps)    122.0                120.5
+Worst capacitance (fF)      288.6                284.5
+IR drop VDD / VSS           0.106% / 0.098%      0.133% / 0.126%
+Power, typical (mW)         399.7                398.8
+Cells placed                16,927               16,553
+==========================  ===================  ===================
+
+::
+
+    PASS setup slow: worst slack 0.0306 ns, TNS 0.0000 ns (report build/flat_timing/slow.rpt)
+    PASS hold fast: worst slack 0.0516 ns, TNS 0.0000 ns (report build/flat_timing/fast.rpt)
+    PASS VDD: 0.880% partition + 0.106% top = 0.986% (11.9 mV), limit under 3.0%
+    PASS VSS: 0.118% partition + 0.098% top = 0.216% (2.6 mV), limit under 3.0%
+    FAIL setup slow: 275 of 1020 pins differ by more than 0.020 ns, most -0.128 ns at u_pair_d/mu_next[2]
+    FAIL hold fast: 22 of 1020 pins differ by more than 0.020 ns, most +0.033 ns at u_pair_d/mu_next[2]
+
+Flat timing's worst setup path is now ``u_pair_b/u_sequencer/rep_valid``
+to ``g_pair[1].u_replica/written[1]`` (+0.031 ns), through the partition's
+output buffer ``output8334`` (``sg13g2_buf_1``) with 0.216 pF of top wire
+and 1.37 ns of slew; against the views the same pin reads +0.076 ns. Its
+hold worst is inside the top (``u_reset/u_reg_reset/delay_stage`` to
+``u_reset/u_reg_up/guard[2]``, +0.052 ns). The flow against sign-off
+(``make timing-agreement``) is equal at the top at both corners except
+fast setup (+111 ps on 3.3 ns of slack); the partition's rows are as
+above. The top's scan flush passes and fails on its cut link, and
+``make handoff`` wrote the views again from these layouts (hand-off
+record).
+
+The shift-mode port skew of ``clk_eng`` (0.569 ns) is the distance of
+the port register ``g_pair[0].u_status/q[1]`` (2.126 ns) from the clock's
+mean arrival (2.695 ns), against the 1.2 ns that shift allows; two port
+registers count in that mode. The README had quoted the 1.0 figure of that
+row (0.497 ns) against the functional 0.5 ns; it now gives both modes.

@@ -9,7 +9,8 @@ Records: trial synthesis (trial_synthesis.rst), partition floorplan
 level to clock tree and to GDS (ceroxylon_backend.rst), ECO on the routed
 wires of both levels (eco.rst), the closure pass of both levels
 (closure.rst), writeback counting (writeback.rst), the hand-off views
-(handoff.rst) and the surviving mutants (mutants.rst). Rows of detailed routing give no slack, since that stage's
+(handoff.rst), the surviving mutants (mutants.rst) and the release run
+(release.rst). Rows of detailed routing give no slack, since that stage's
 figures are read without extracted wires.
 
 .. list-table::
@@ -465,3 +466,48 @@ figures are read without extracted wires.
      -
      - 0
      - 312,048
+   * - release 1.0: make signoff, clean checkout of 7e9133a
+     - both
+     - GDS, both sign-offs and scripts, 153 min, exit 0
+     - +0.054 / +0.226
+     - 0
+     - +0.021 / +0.059
+     - 0
+     - 0
+     - 666,621 / 312,048
+   * - run g: partition pin drivers
+     - ceroxylon
+     - port hold, no extra margin at the pins
+     - +0.080
+     - 0
+     - +0.054
+     - 0
+     - 0
+     -
+   * - run h: derated views, pin nets kept
+     - ceroxylon
+     - sizing stopped (RSZ-0074) after ECO at -1.313
+     - -1.313
+     - -30.0
+     - +0.054
+     - 0
+     - 0
+     - 317,074
+   * - run i: as h with isolation buffers
+     - ceroxylon
+     - sizing stopped (RSZ-0074) after ECO at -2.254
+     - -2.254
+     - -32.2
+     - +0.014
+     - 0
+     - 0
+     - 317,175
+   * - run j: drivers, derated views
+     - ceroxylon
+     - final at 44a10ca, sign-off PASS
+     - +0.061
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 317,689

@@ -16,47 +16,55 @@ and the register port, in a strip four times as long as it is wide.
 
 Release 1.0 is the code of commit 7e9133a. `make signoff` from a clean
 checkout of it with an empty `build/` ran for 153 minutes, ended with exit
-0 and gave every figure below again, and `signoff run --release` then
-passed at both levels (runs/release.rst). The release notes
-(doc/release_notes.rst) list the hand-off contents and the open items.
+0 and gave every figure of 1.0 again (in brackets below where main now
+differs), and `signoff run --release` then passed at both levels
+(runs/release.rst). The release notes (doc/release_notes.rst) list the
+hand-off contents and the open items. Since 1.0, main has rebuilt the top
+with a driver beside each partition pin and the partition's views with the
+derates (44a10ca); no release has been made of that.
 
 ## Targets and results
 
-Both levels are signed off: `signoff run --record` ended SIGNOFF PASS at
-`cx_pair` and at `ceroxylon` on the layouts that the flow built at b99074c
-(`make cx_pair_gds cx_pair_views ceroxylon_gds`, records in
+Both levels are signed off on main's layouts: the partition as the flow
+built it at b99074c (unchanged since, and the layout of release 1.0), and
+the top as the flow rebuilt it at 44a10ca, with a driver beside every
+partition pin and against partition views that carry the derates
+(`make cx_pair_views ceroxylon_gds`). `signoff run --record` ended
+SIGNOFF PASS at `cx_pair` and at `ceroxylon` on them (records in
 runs/closure.rst), and flat timing across both levels passes at both
-corners. The RTL is frozen at e371a59. Setup is at the slow corner with 5%
-OCV and 3% uncertainty, hold at the fast corner. Figures are from those
-runs unless the last column names another.
+corners. Where release 1.0 differs, its figure follows in brackets
+(runs/release.rst). The RTL is frozen at e371a59. Setup is at the slow
+corner with 5% OCV and 3% uncertainty, hold at the fast corner. Figures
+are from those runs unless the last column names another.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.226 ns | signoff slack |
-| Hold | 50 ps uncertainty, fast corner | partition +0.021 ns, top +0.059 ns | signoff slack |
-| Flat timing across levels | met at both corners | setup +0.052 ns slow, hold +0.041 ns fast | `make flat-timing` |
-| Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold within 6 ps at the top, 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
+| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.061 ns [+0.226] | signoff slack |
+| Hold | 50 ps uncertainty, fast corner | partition +0.021 ns, top +0.052 ns [+0.059] | signoff slack |
+| Flat timing across levels | met at both corners | setup +0.031 ns slow, hold +0.052 ns fast [+0.052, +0.041] | `make flat-timing` |
+| Partition pins, views against flat | within 20 ps (closure issue) | not met: hold within 33 ps [139], setup within 128 ps [335] over the 1,020 pins (runs/closure.rst) | `make boundary-agreement` |
+| Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold equal at the top [6 ps], 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
 | Throughput | one block per 16 engine cycles | 16 | bench `back_to_back` |
 | Replica latency | exactly 52 symbol periods | 52 (every replica) | bench `workload` |
 | Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact; 70,976 rows due, 70,976 written on time, 0 deferred, 0 dropped | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
 | Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check, signoff macros |
-| Cells | 17,000 a partition, 9,000 top | 43,316 a partition and 16,553 top placed (36,004 and 9,371 at synthesis) | final stages |
+| Cells | 17,000 a partition, 9,000 top | 43,316 a partition and 16,927 top placed [16,553] (36,004 and 9,371 at synthesis) | final stages |
 | Outline | 4:1 at 52%, fixed at RTL freeze | die 4,875 x 1,232 um (6,007,217 um2, goal 5,894,033 to 6,010,000) | signoff goals |
 | Utilisation | 52% at synthesis | 52.9% at synthesis, 63.7% with the trees; partition bands 61.5 to 64.6% | utilisation script |
 | Channels | at most 30 um | 20.16 um | top floorplan |
-| Port skew | 0.5 ns at port registers | partition 0.461 ns, top 0.497 ns | signoff clocks |
-| Clock slew | 150 ps, typical corner | partition 110.8 ps, top 120.5 ps | signoff clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 over at both levels; worst 277.5 fF partition, 284.5 fF top | signoff electrical |
+| Port skew | 0.5 ns at functional port registers (1.2 ns in shift) | partition 0.461 ns; top 0.296 ns [0.306] in function, 0.569 ns [0.497] in shift | signoff clocks |
+| Clock slew | 150 ps, typical corner | partition 110.8 ps, top 122.0 ps [120.5] | signoff clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 over at both levels; worst 277.5 fF partition, 288.6 fF top [284.5] | signoff electrical |
 | Global and detailed route | no overflow, clean | overflow 0 and 0 router violations at both levels | route, ECO, sizing and port-hold stages |
 | Antennas | kit rules | 0 nets at both levels | signoff antenna |
-| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.880%, VSS 0.118%; top VDD 0.133%, VSS 0.126%; together VDD 1.013%, VSS 0.244% | signoff ir, `make ir-sum` |
-| Power | workload of the sustained run | partition 94.8 mW; top 398.8 mW, typical corner | signoff power |
+| Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.880%, VSS 0.118%; top VDD 0.106%, VSS 0.098% [0.133%, 0.126%]; together VDD 0.986%, VSS 0.216% [1.013%, 0.244%] | signoff ir, `make ir-sum` |
+| Power | workload of the sustained run | partition 94.8 mW; top 399.7 mW [398.8], typical corner | signoff power |
 | DRC and LVS | clean | clean at both levels | signoff drc, lvs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (two points excluded) | signoff coverage |
 | Mutants | 85% of all, 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | signoff mutants |
 | Scan | full scan, every chain shifts | 19 chains flush through both routed netlists, and fail on a cut link | scan-flush script |
-| Hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, memory map | built and read back (`make handoff`); doc/memory_map.rst | runs/handoff.rst |
+| Hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, memory map | built from main's layouts and read back (`make handoff`); doc/memory_map.rst | runs/handoff.rst |
 
 ## Status
 
@@ -73,18 +81,27 @@ Closed:
 - the hand-off views of both levels, read back, with the pin order of both
   neighbours (handoff/, runs/handoff.rst);
 - release 1.0: `make signoff` from a clean checkout of 7e9133a reproduced
-  every figure above, and `signoff run --release` passed at both levels
+  every figure of 1.0, and `signoff run --release` passed at both levels
   (SIGNOFF PASS, 29 and 31 checks; runs/release.rst).
 
-Open, each with its reason in the release notes:
+Open (those of release 1.0 with their reasons in the release notes):
 
 - at the partitions' pins the top's timing against the views and flat
-  timing differ by up to 0.335 ns at setup and 0.139 ns at hold on these
-  layouts, where the target is 20 ps: the top's tree reaches the clock
-  pins with up to 0.94 ns of slew, and the views assume a sharp edge and
-  no derates inside the partition. Flat timing passes at both corners;
-- the hand-off Liberty files hold their input setup and hold values
-  without the constraints' derates, which `write_timing_model` leaves out;
+  timing still differ by up to 33 ps at hold and 128 ps at setup on main's
+  layouts (0.139 and 0.335 ns in release 1.0), where the target is 20 ps,
+  so `make boundary-agreement` fails and with it `make signoff` after its
+  other scripts have run. Since 1.0 each partition pin has a driver
+  beside it and the partition's views carry the derates; what remains is
+  hold delay cells between a driver and its pin, and the partition's
+  weak output buffers on long top wires (runs/closure.rst). Flat timing
+  passes at both corners;
+- the top's own hand-off Liberty holds its input setup and hold values
+  without the constraints' derates, which `write_timing_model` leaves
+  out (the partition's views carry them since 1.0, not release 1.0's);
+- the ECO stage's design-rule repair sizes its long-wire buffers on
+  estimated wires: on main's top it left the FIFO's read-pointer paths
+  2.53 ns short of setup, which the sizing stage then recovered
+  (runs/closure.rst);
 - under the stricter antenna deck of sign-off's closing notes, 8 gate
   shapes inside the partition reach ratios of 237.9 to 250.0, over the
   220 that may stand (runs/release.rst); the kit's deck and sign-off pass;
@@ -113,9 +130,12 @@ on its pass and fail cases, and signoff's early checks of both levels.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` whole at both levels, then the project's own scripts: the scan
-flush at both levels, flat timing, the IR sum, utilisation and clock
-latency across levels, the four-state check, the withdrawn-macro check and
-the flow's final slack beside sign-off's (`make timing-agreement`).
+flush at both levels, flat timing, the comparison of views and flat
+timing at the partitions' pins (`make boundary-agreement`), the IR sum,
+utilisation and clock latency across levels, the four-state check, the
+withdrawn-macro check and the flow's final slack beside sign-off's (`make
+timing-agreement`). The scripts all run even after one fails, and make
+then fails.
 `make handoff` writes the hand-off views of both levels from the final
 layouts (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
 mode, the pin order of both neighbours) with a manifest, and reads them
