@@ -36,9 +36,90 @@ report_checks -path_delay min -scenes fast -from [all_inputs] -group_path_count 
   -format full_clock_expanded -digits 3 > $reports/port_hold_before.rpt
 set before [electrical_figures]
 
+# PIN CHAINS
+# Hold repair puts its delay cells on the net between a partition pin's
+# driver and the pin (cts.tcl, PARTITION PIN DRIVERS), so that 55 of the
+# 140 driven pins hung on a delay cell, whose slow edge the partition's
+# views do not see: flat timing and the views then differed by up to
+# 33 ps at hold and 128 ps at setup there. Each such chain is turned round
+# so that the driver is last: its delay cells take the driver's input and
+# the driver drives the pin again. Cells stay where they are; the nets
+# whose pins change are routed again below.
+proc net_driver_term {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+proc chain_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+proc reorder_pin_chains {} {
+  global partition_instances
+  set block [ord::get_db_block]
+  set chains 0
+  set cells 0
+  foreach name $partition_instances {
+    foreach pin [[$block findInst $name] getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      # From the pin back to its driver, through delay cells and buffers
+      # that each feed nothing else.
+      set chain {}
+      set driver ""
+      set net [$pin getNet]
+      while {[llength [chain_loads $net]] == 1} {
+        set term [net_driver_term $net]
+        if {$term eq ""} break
+        set inst [$term getInst]
+        if {[string match u_pair_*_driver [$inst getName]]} {
+          set driver $inst
+          break
+        }
+        if {![regexp {^sg13g2_(dlygate|buf)} [[$inst getMaster] getName]]} break
+        set chain [linsert $chain 0 $inst]
+        set net [[$inst findITerm A] getNet]
+      }
+      if {$driver eq "" || ![llength $chain]} continue
+      # Nets in order from the driver's input to the pin: n0 D n1 H1 n2 ...
+      # Hk n(k+1). Afterwards: n0 H1 n1 ... Hk nk D n(k+1).
+      set nets [list [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]]
+      foreach inst $chain {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+      foreach inst [concat [list $driver] $chain] {
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+      }
+      set index 0
+      foreach inst $chain {
+        [$inst findITerm A] connect [lindex $nets $index]
+        [$inst findITerm X] connect [lindex $nets [expr {$index + 1}]]
+        incr index
+      }
+      [$driver findITerm A] connect [lindex $nets $index]
+      [$driver findITerm X] connect [lindex $nets end]
+      incr chains
+      incr cells [llength $chain]
+    }
+  }
+  puts "port_hold: $chains pin chains turned round, $cells delay cells ahead of their drivers"
+  return $chains
+}
+
 set state [layout_state]
 remove_fillers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $port_hold_setup_margin
+set turned [reorder_pin_chains]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $port_hold_setup_margin
+incr turned [reorder_pin_chains]
 global_route -start_incremental
 if {[catch {legalise_new_cells $state} message]} {
   puts "port_hold: legalising with every other cell locked failed ($message), again with cells within 20 um free"
@@ -74,6 +155,7 @@ dict for {key value} $before {
 }
 write_figures port_hold [dict merge $after [dict create \
   nets_rerouted $destroyed \
+  pin_chains_turned $turned \
   router_violations $violations \
   antenna_nets $antennas \
   antenna_rounds $round \
