@@ -12,7 +12,7 @@ specification and plan).
 
 Figures below come from the sign-off runs of both levels on main's
 layouts, both SIGNOFF PASS: the partition as the flow built it at commit
-b99074c and the top as the flow rebuilt it at 44a10ca
+b99074c and the top as the flow rebuilt it at 6c58940
 (``runs/signoff.csv``, with the record in ``runs/closure.rst``). Release
 1.0 (the code of 7e9133a) has the same partition and the earlier top; its
 figures are in the release run record and in these notes at commit
@@ -197,7 +197,7 @@ the difference. The top's sign-off run measured these mean arrivals (figures
 =============  ==========  =============  ==========
 Clock          Slow (ns)   Typical (ns)   Fast (ns)
 =============  ==========  =============  ==========
-``clk_eng``    2.695       1.678          1.116
+``clk_eng``    2.695       1.678          1.115
 ``clk_sym``    2.013       1.256          0.842
 ``clk_reg``    0.572       0.353          0.229
 =============  ==========  =============  ==========
@@ -267,7 +267,7 @@ run straight from the top's scan ports, so the chains at the ports are:
      - 60
 
 The lengths are those that the scan stage wrote for the partition at
-commit b99074c and the top at 44a10ca, whose scan stage comes before the
+commit b99074c and the top at 6c58940, whose scan stage comes before the
 changes since 1.0 and gave the same chains
 (``build/flow/cx_pair/scan_chains.txt`` and
 ``build/flow/ceroxylon/scan_chains.txt``), 21,003 flops in all. Chain 16

@@ -525,13 +525,13 @@ tree reached ``u_pair_b/clk_eng`` with 0.94 ns of slew at the slow corner,
 and the top repaired hold into the partitions with 0.15 ns more margin than
 elsewhere instead.
 
-At the closed layouts (partition built at b99074c, top at 44a10ca):
+At the closed layouts (partition built at b99074c, top at 6c58940):
 
 ==========================  ==================  ==================
 Figure                      ``cx_pair``         ``ceroxylon``
 ==========================  ==================  ==================
-Cells, without fill         43,316              16,927
-Cell area (um2)             666,621             317,689
+Cells, without fill         43,316              16,929
+Cell area (um2)             666,621             317,700
 Utilization of the core     70.0%               90.3% with the
                                                 partitions
 Mean clk_eng latency, slow  2.355 ns from the   2.661 ns; 3.863 ns

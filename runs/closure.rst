@@ -459,7 +459,7 @@ j it left the FIFO's read-pointer paths 2.25 and 2.53 ns short until the
 sizing stage upsized those buffers. Run g, with the same ECO, ended
 +0.080 ns. That stage was not changed here.
 
-Sign-off of the 44a10ca top
+Sign-off of run j (44a10ca)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's layout is that of b99074c; its views were written again
@@ -509,3 +509,49 @@ the port register ``g_pair[0].u_status/q[1]`` (2.126 ns) from the clock's
 mean arrival (2.695 ns), against the 1.2 ns that shift allows; two port
 registers count in that mode. The README had quoted the 1.0 figure of that
 row (0.497 ns) against the functional 0.5 ns; it now gives both modes.
+
+Pin chains turned round (run k, 6c58940)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 55 delay cells that hold repair had put between a pin's driver and its
+pin are moved ahead of the driver in the port-hold stage: each chain's
+cells take the driver's input net and the driver drives the pin again,
+with every cell left in place and the changed nets routed again. A second
+hold repair after the turn found nothing to add. ``make ceroxylon_gds``
+from the port-hold stage (6 min) gave setup +0.063 ns and hold +0.052 ns
+in the flow, and on its outputs::
+
+    setup slow inputs: 112 pins, flat less views from -0.055 to -0.000 ns
+    setup slow outputs: 908 pins, flat less views from -0.046 to +0.083 ns
+    FAIL setup slow: 228 of 1020 pins differ by more than 0.020 ns, most +0.083 ns at u_pair_d/rep_data[96]
+    hold fast inputs: 112 pins, flat less views from +0.000 to +0.018 ns
+    hold fast outputs: 908 pins, flat less views from -0.020 to +0.012 ns
+    FAIL hold fast: 1 of 1020 pins differ by more than 0.020 ns, most -0.020 ns at u_pair_d/rep_data[96]
+
+Hold at the partitions' inputs, the item of this issue, now agrees within
+18 ps at every one of the 112 inputs, with the views the stricter. The
+check still fails: at one output by 0.4 ps at hold, and at setup on 228
+pins. Of those, 44 are inputs (within 55 ps), 175 replica data outputs
+with about 4 ns of slack (flat less views from -0.031 to +0.083 ns), and
+nine are ``rep_valid``, ``coef_sat`` and ``ready``, where the views read
+21 to 46 ps better than flat: ``u_pair_b/rep_valid`` drives 0.22 pF of top
+wire from the partition's ``buf_1`` output buffer, which the partition's
+constraints size for a 20 fF load. These setup differences were not
+examined further.
+
+The top's ``signoff run --record`` on run k's layout ended SIGNOFF PASS
+(30 checks): setup +0.063 ns, hold +0.052 ns, port skew 0.296 ns in
+function and 0.568 ns in shift, clock slew 122.0 ps, worst capacitance
+288.6 fF, IR drop 0.106% on VDD and 0.098% on VSS, 399.7 mW, 16,929 cells.
+The scripts after it::
+
+    PASS setup slow: worst slack 0.0301 ns, TNS 0.0000 ns (report build/flat_timing/slow.rpt)
+    PASS hold fast: worst slack 0.0516 ns, TNS 0.0000 ns (report build/flat_timing/fast.rpt)
+    PASS VDD: 0.880% partition + 0.106% top = 0.986% (11.9 mV), limit under 3.0%
+    PASS VSS: 0.118% partition + 0.098% top = 0.216% (2.6 mV), limit under 3.0%
+
+``make boundary-agreement`` on the sign-off outputs read as on the flow's
+outputs above. The flow against sign-off is equal at the top at both
+corners but fast setup (+111 ps on 3.3 ns), the top's scan flush passes
+and fails on its cut link, and ``make handoff`` wrote the views again
+from this layout. These are the layouts that the README gives.

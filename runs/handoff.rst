@@ -24,13 +24,13 @@ sessions' logs are in ``build/handoff/cx_pair/logs`` and
 Since release 1.0
 =================
 
-``make handoff`` ran again at 22:45 UTC on 2026-12-21 on main's layouts:
+``make handoff`` ran again at 23:27 UTC on 2026-12-21 on main's layouts:
 the partition of b99074c, whose routed views now carry the derates, and
-the top rebuilt at 44a10ca. It took 1 min 30 s and ended with the
+the top rebuilt at 6c58940. It took about 1.5 min and ended with the
 read-back and the pin-order check passing and failing on their bad inputs
 as below. Against release 1.0 the partition's three Liberty files changed
 in their input setup and hold values only, the top's LEF, Liberty and SDC
-were written from the new top database (SHA-256 11fbcb47...), and the pin
+were written from the new top database (SHA-256 8d6b1909...), and the pin
 order files changed only in that digest in their header: no pin moved.
 The manifest now names those sources. The rest of this record is the run
 on the 1.0 layouts.

@@ -511,3 +511,12 @@ figures are read without extracted wires.
      - 0
      - 0
      - 317,689
+   * - run k: hold chains turned round
+     - ceroxylon
+     - final at 6c58940, 55 chains, sign-off PASS
+     - +0.063
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 317,700

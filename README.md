@@ -21,15 +21,16 @@ differs), and `signoff run --release` then passed at both levels
 (runs/release.rst). The release notes (doc/release_notes.rst) list the
 hand-off contents and the open items. Since 1.0, main has rebuilt the top
 with a driver beside each partition pin and the partition's views with the
-derates (44a10ca); no release has been made of that.
+derates (44a10ca, 6c58940); no release has been made of that.
 
 ## Targets and results
 
 Both levels are signed off on main's layouts: the partition as the flow
 built it at b99074c (unchanged since, and the layout of release 1.0), and
-the top as the flow rebuilt it at 44a10ca, with a driver beside every
-partition pin and against partition views that carry the derates
-(`make cx_pair_views ceroxylon_gds`). `signoff run --record` ended
+the top as the flow rebuilt it at 6c58940, with a driver beside every
+partition pin, hold delay cells kept ahead of those drivers, and against
+partition views that carry the derates (`make cx_pair_views
+ceroxylon_gds`). `signoff run --record` ended
 SIGNOFF PASS at `cx_pair` and at `ceroxylon` on them (records in
 runs/closure.rst), and flat timing across both levels passes at both
 corners. Where release 1.0 differs, its figure follows in brackets
@@ -39,21 +40,21 @@ are from those runs unless the last column names another.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.061 ns [+0.226] | signoff slack |
+| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.063 ns [+0.226] | signoff slack |
 | Hold | 50 ps uncertainty, fast corner | partition +0.021 ns, top +0.052 ns [+0.059] | signoff slack |
-| Flat timing across levels | met at both corners | setup +0.031 ns slow, hold +0.052 ns fast [+0.052, +0.041] | `make flat-timing` |
-| Partition pins, views against flat | within 20 ps (closure issue) | not met: hold within 33 ps [139], setup within 128 ps [335] over the 1,020 pins (runs/closure.rst) | `make boundary-agreement` |
+| Flat timing across levels | met at both corners | setup +0.030 ns slow, hold +0.052 ns fast [+0.052, +0.041] | `make flat-timing` |
+| Partition pins, views against flat | within 20 ps (closure issue, hold at the partitions' inputs) | hold within 18 ps at all 112 inputs [139 ps]; the check, which also judges setup and the outputs, fails on one output by 0.4 ps at hold and on 228 pins at setup, up to 83 ps [335] (runs/closure.rst) | `make boundary-agreement` |
 | Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold equal at the top [6 ps], 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
 | Throughput | one block per 16 engine cycles | 16 | bench `back_to_back` |
 | Replica latency | exactly 52 symbol periods | 52 (every replica) | bench `workload` |
 | Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact; 70,976 rows due, 70,976 written on time, 0 deferred, 0 dropped | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
 | Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check, signoff macros |
-| Cells | 17,000 a partition, 9,000 top | 43,316 a partition and 16,927 top placed [16,553] (36,004 and 9,371 at synthesis) | final stages |
+| Cells | 17,000 a partition, 9,000 top | 43,316 a partition and 16,929 top placed [16,553] (36,004 and 9,371 at synthesis) | final stages |
 | Outline | 4:1 at 52%, fixed at RTL freeze | die 4,875 x 1,232 um (6,007,217 um2, goal 5,894,033 to 6,010,000) | signoff goals |
 | Utilisation | 52% at synthesis | 52.9% at synthesis, 63.7% with the trees; partition bands 61.5 to 64.6% | utilisation script |
 | Channels | at most 30 um | 20.16 um | top floorplan |
-| Port skew | 0.5 ns at functional port registers (1.2 ns in shift) | partition 0.461 ns; top 0.296 ns [0.306] in function, 0.569 ns [0.497] in shift | signoff clocks |
+| Port skew | 0.5 ns at functional port registers (1.2 ns in shift) | partition 0.461 ns; top 0.296 ns [0.306] in function, 0.568 ns [0.497] in shift | signoff clocks |
 | Clock slew | 150 ps, typical corner | partition 110.8 ps, top 122.0 ps [120.5] | signoff clocks |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 over at both levels; worst 277.5 fF partition, 288.6 fF top [284.5] | signoff electrical |
 | Global and detailed route | no overflow, clean | overflow 0 and 0 router violations at both levels | route, ECO, sizing and port-hold stages |
@@ -87,14 +88,13 @@ Closed:
 Open (those of release 1.0 with their reasons in the release notes):
 
 - at the partitions' pins the top's timing against the views and flat
-  timing still differ by up to 33 ps at hold and 128 ps at setup on main's
-  layouts (0.139 and 0.335 ns in release 1.0), where the target is 20 ps,
-  so `make boundary-agreement` fails and with it `make signoff` after its
-  other scripts have run. Since 1.0 each partition pin has a driver
-  beside it and the partition's views carry the derates; what remains is
-  hold delay cells between a driver and its pin, and the partition's
-  weak output buffers on long top wires (runs/closure.rst). Flat timing
-  passes at both corners;
+  timing agree within 18 ps for hold at every input on main's layouts
+  (0.139 ns in release 1.0), but `make boundary-agreement`, which judges
+  every pin at setup and hold against 20 ps, still fails: by 0.4 ps at
+  one output at hold, and at 228 pins at setup, up to 83 ps at outputs
+  that drive long top wires from the partition's `buf_1` output buffers
+  and 55 ps at inputs (runs/closure.rst). `make signoff` therefore fails
+  after its other scripts have run. Flat timing passes at both corners;
 - the top's own hand-off Liberty holds its input setup and hold values
   without the constraints' derates, which `write_timing_model` leaves
   out (the partition's views carry them since 1.0, not release 1.0's);
