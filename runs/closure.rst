@@ -528,8 +528,9 @@ in the flow, and on its outputs::
     hold fast outputs: 908 pins, flat less views from -0.020 to +0.012 ns
     FAIL hold fast: 1 of 1020 pins differ by more than 0.020 ns, most -0.020 ns at u_pair_d/rep_data[96]
 
-Hold at the partitions' inputs, the item of this issue, now agrees within
-18 ps at every one of the 112 inputs, with the views the stricter. The
+Hold at the partitions' inputs, which the views must give within 20 ps
+of flat timing, now agrees within 18 ps at every one of the 112 inputs,
+with the views the stricter. The
 check still fails: at one output by 0.4 ps at hold, and at setup on 228
 pins. Of those, 44 are inputs (within 55 ps), 175 replica data outputs
 with about 4 ns of slack (flat less views from -0.031 to +0.083 ns), and

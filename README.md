@@ -43,7 +43,7 @@ are from those runs unless the last column names another.
 | Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.063 ns [+0.226] | signoff slack |
 | Hold | 50 ps uncertainty, fast corner | partition +0.021 ns, top +0.052 ns [+0.059] | signoff slack |
 | Flat timing across levels | met at both corners | setup +0.030 ns slow, hold +0.052 ns fast [+0.052, +0.041] | `make flat-timing` |
-| Partition pins, views against flat | within 20 ps (closure issue, hold at the partitions' inputs) | hold within 18 ps at all 112 inputs [139 ps]; the check, which also judges setup and the outputs, fails on one output by 0.4 ps at hold and on 228 pins at setup, up to 83 ps [335] (runs/closure.rst) | `make boundary-agreement` |
+| Partition pins, views against flat | within 20 ps at every partition pin, setup and hold | hold within 18 ps at all 112 inputs [139 ps]; the check, which also judges setup and the outputs, fails on one output by 0.4 ps at hold and on 228 pins at setup, up to 83 ps [335] (runs/closure.rst) | `make boundary-agreement` |
 | Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold equal at the top [6 ps], 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
 | Throughput | one block per 16 engine cycles | 16 | bench `back_to_back` |
 | Replica latency | exactly 52 symbol periods | 52 (every replica) | bench `workload` |
