@@ -42,5 +42,8 @@ for cell in stream.each_cell():
 if faults:
     sys.exit(1)
 
-stream.write(out)
+# Time stamps left out, so that a stream of the same layout repeats to the byte.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(out, save_options)
 print(f"[INFO] wrote {out}, {stream.cells()} cells")

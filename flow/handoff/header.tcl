@@ -29,6 +29,12 @@ proc write_header {path lines} {
   set channel [open $path]
   append text [read $channel]
   close $channel
+  # The extractor stamps the time of writing; a fixed date lets a rewrite of
+  # the same layout repeat to the byte.
+  if {[file extension $path] eq ".spef" &&
+      ![regsub -line {^\*DATE ".*"$} $text {*DATE "00:00:00 Thursday January 01, 1970"} text]} {
+    error "$path has no *DATE line"
+  }
   set channel [open $path w]
   puts -nonewline $channel $text
   close $channel
