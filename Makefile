@@ -10,7 +10,7 @@ include $(ROOT)/flow/flow.mk
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing boundary-agreement ir-sum timing-agreement utilisation signoff clean
+.PHONY: frozen-pins all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing boundary-agreement ir-sum timing-agreement utilisation signoff clean
 
 all: cx_pair_place
 
@@ -91,6 +91,14 @@ timing-agreement:
 # both levels, once both have a clock tree.
 utilisation: cx_pair_cts ceroxylon_cts
 	openroad -no_init -threads 1 -exit $(ROOT)/scripts/utilisation.tcl
+
+# PINS AND OUTLINE
+# Die, rows, fixed macros and pins of a level, which sign-off's frozen check
+# holds every later layout to. Generated from release 1.0's layouts and
+# committed; run again only on a layout of 1.0.
+frozen-pins: cx_pair_final
+	$(ROOT)/scripts/pins/write_pins_def.py --def build/flow/cx_pair/final.def --source build/flow/cx_pair/final.odb \
+	  --macro RM_IHPSG13_2P_64x32_c2 --out flow/cx_pair/pins_1.0.def
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command and the
