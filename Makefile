@@ -96,9 +96,11 @@ utilisation: cx_pair_cts ceroxylon_cts
 # Die, rows, fixed macros and pins of a level, which sign-off's frozen check
 # holds every later layout to. Generated from release 1.0's layouts and
 # committed; run again only on a layout of 1.0.
-frozen-pins: cx_pair_final
+frozen-pins: cx_pair_final ceroxylon_final
 	$(ROOT)/scripts/pins/write_pins_def.py --def build/flow/cx_pair/final.def --source build/flow/cx_pair/final.odb \
 	  --macro RM_IHPSG13_2P_64x32_c2 --out flow/cx_pair/pins_1.0.def
+	$(ROOT)/scripts/pins/write_pins_def.py --def build/flow/ceroxylon/final.def --source build/flow/ceroxylon/final.odb \
+	  --macro cx_pair --out flow/ceroxylon/pins_1.0.def
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command and the
