@@ -23,6 +23,15 @@ hand-off contents and the open items. Since 1.0, main has rebuilt the top
 with a driver beside each partition pin and the partition's views with the
 derates (44a10ca, 6c58940); no release has been made of that.
 
+Release 1.1 is in preparation. So far main holds both levels' pins and
+outline to release 1.0's by sign-off's frozen check (8e89c20, b1b6f28) and
+writes the GDS and the hand-off SPEF without time stamps (71bd84a). The
+other items listed under Status below are still open, so the figures
+below are still those of main's layouts at d7eb3d9, which a fresh `make`
+on another machine rebuilt from the committed files with both final
+databases byte for byte the same (partition sha256 b5e9b766..., top
+8d6b1909...).
+
 ## Targets and results
 
 Both levels are signed off on main's layouts: the partition as the flow
@@ -110,6 +119,17 @@ Open (those of release 1.0 with their reasons in the release notes):
   allows, so no bench test was found for them (runs/mutants.rst, with
   proofs run outside the repository).
 
+- neither level has spare cells for a metal-only ECO;
+- the partition flow times its ports against its own reference register
+  at the fast corner, not sign-off's, and the fast-corner setup gaps
+  between flow and sign-off (-39 and +141 ps in release 1.0) are not
+  explained.
+
+Closed since release 1.0 for 1.1: the frozen pins and outline at both
+levels (`signoff run --only frozen` PASS, 3 of 3 items at each level, on
+main's layouts), and GDS and SPEF writes that repeat to the byte (two
+streams of the partition agree).
+
 `signoff/pending` is empty.
 
 ## Use
@@ -140,6 +160,11 @@ then fails.
 layouts (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
 mode, the pin order of both neighbours) with a manifest, and reads them
 back. Both take hours and run outside CI.
+`make frozen-pins` writes each level's die, rows, macros and pins from its
+final layout into `flow/LEVEL/pins_1.0.def`, which sign-off's frozen check
+compares every later layout with. It was run on layouts whose pins and
+outline are release 1.0's, and is not run again unless those change on
+purpose.
 
 | Folder | Contents |
 | --- | --- |
