@@ -12,7 +12,7 @@ CX_PAIR_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_2P_64x3
 
 cx_pair_scan: cx_pair_place
 	@$(STAGE) scan $(CX_PAIR)/scan.odb $(CX_PAIR)/place.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
-	  $(FLOW_ROOT)/flow/scan.tcl -- \
+	  $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/spares.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/scan.tcl
 
 cx_pair_cts: cx_pair_scan

@@ -27,7 +27,8 @@ cx_pair_synth: kit
 
 cx_pair_floorplan: cx_pair_synth
 	@$(STAGE) floorplan $(CX_PAIR)/floorplan.odb $(KIT_STAMP) $(CX_PAIR)/synth.v $(CX_PAIR_SDC) $(STAGE_TCL) \
-	  $(CX_PAIR_FLOW)/settings.tcl $(CX_PAIR_FLOW)/pins.tcl $(CX_PAIR_FLOW)/floorplan.tcl -- \
+	  $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/frozen_pins.tcl $(CX_PAIR_FLOW)/pins_1.0.def \
+	  $(CX_PAIR_FLOW)/floorplan.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(CX_PAIR_FLOW)/floorplan.tcl
 
 cx_pair_pdn: cx_pair_floorplan
@@ -37,7 +38,7 @@ cx_pair_pdn: cx_pair_floorplan
 
 cx_pair_place: cx_pair_pdn
 	@$(STAGE) place $(CX_PAIR)/place.odb $(CX_PAIR)/pdn.odb $(CX_PAIR_SDC) $(STAGE_TCL) \
-	  $(CX_PAIR_FLOW)/settings.tcl $(CX_PAIR_FLOW)/pins.tcl $(FLOW_ROOT)/flow/place.tcl -- \
+	  $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/place.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/place.tcl
 
 cx_pair_picture: cx_pair_place
@@ -92,7 +93,8 @@ ceroxylon_synth: kit
 
 ceroxylon_floorplan: ceroxylon_synth cx_pair_flow_views
 	@$(STAGE) floorplan $(CEROXYLON)/floorplan.odb $(KIT_STAMP) $(CEROXYLON)/synth.v $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) \
-	  $(STAGE_TCL) $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/pins.tcl $(CEROXYLON_FLOW)/floorplan.tcl -- \
+	  $(STAGE_TCL) $(CEROXYLON_FLOW)/settings.tcl $(FLOW_ROOT)/flow/frozen_pins.tcl $(CEROXYLON_FLOW)/pins_1.0.def \
+	  $(CEROXYLON_FLOW)/floorplan.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/floorplan.tcl
 
 ceroxylon_pdn: ceroxylon_floorplan
@@ -102,7 +104,7 @@ ceroxylon_pdn: ceroxylon_floorplan
 
 ceroxylon_place: ceroxylon_pdn
 	@$(STAGE) place $(CEROXYLON)/place.odb $(CEROXYLON)/pdn.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
-	  $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/pins.tcl $(FLOW_ROOT)/flow/place.tcl -- \
+	  $(CEROXYLON_FLOW)/settings.tcl $(FLOW_ROOT)/flow/place.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/place.tcl
 
 ceroxylon_picture: ceroxylon_place

@@ -13,11 +13,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL PLACEMENT
-# A first pass without pins lets the pins follow the logic within their
-# regions, and the second pass places the cells against the final pins.
+# The pins are release 1.0's (floorplan). A first pass without them seeds
+# the cells as the pins were first chosen, and the second places the cells
+# against the pins.
 global_placement -skip_io -density $place_density
-source $root/flow/$design/pins.tcl
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 global_placement -density $place_density -timing_driven -routability_driven
 
 # CELLS BESIDE THEIR LOADS

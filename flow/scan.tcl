@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
+source $root/flow/spares.tcl
 
 read_db $work/place.odb
 source $root/flow/rc.tcl
@@ -245,6 +246,7 @@ buffer_ports -inputs -outputs
 global_connect
 estimate_parasitics -placement
 repair_design
+set spares [add_spares $spare_pitch $spare_keepout $spare_min_share $spare_clocks $reports/spares.txt]
 join_fences
 global_connect
 detailed_placement
@@ -255,5 +257,5 @@ write_db $work/scan.odb
 
 # FIGURES
 estimate_parasitics -placement
-write_figures scan [dict create scan_flops [llength $flops] \
-  scan_chain_lengths [join [lmap order $chains {llength $order}] /]]
+write_figures scan [dict merge $spares [dict create scan_flops [llength $flops] \
+  scan_chain_lengths [join [lmap order $chains {llength $order}] /]]]

@@ -114,7 +114,7 @@ foreach name $partition_instances {
 }
 
 # PINS
-source $root/flow/$design/pins.tcl
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+source $root/flow/frozen_pins.tcl
+place_frozen_pins $root/flow/$design/pins_1.0.def
 
 write_db $work/floorplan.odb

@@ -27,8 +27,6 @@ set north_strip 41.58
 set core_offset {4.8 3.78}
 set partition_instances {u_pair_a u_pair_b u_pair_c u_pair_d}
 set macro_halo 5.0
-set pin_layers_vertical {Metal2 Metal4}
-set pin_layers_horizontal {Metal3}
 set register_modules {u_reg_port u_reg_file}
 # The rows under each partition's south pins and over its north pins are
 # kept free of logic at global placement, so that the pins' wires can turn

@@ -4,6 +4,17 @@ set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 set scan_strip 30.0                         ;# um, height of one pass of a chain
 set scan_enable_buffer sg13g2_buf_8
 
+# SPARES
+# Clusters of nine cells (flow/spares.tcl) on a 130 um grid come to about
+# 1.5% of the cell area. The rows between each SRAM and its fence carry the
+# macro's pin wiring. A first run put clusters there, and a half-sum net
+# across the middle macros then routed at twice its length (0.39 pF, -0.86
+# ns at the global route), so the keep-out spans halo and pin strip.
+set spare_pitch 130                         ;# um
+set spare_keepout 40                        ;# um around each SRAM
+set spare_min_share 0.012
+set spare_clocks {clk_eng}
+
 # CLOCK TREE
 # The kit's Liberty limits every net to a fanout of 8, the clock too, so the
 # leaf clusters hold 8 sinks at most and the trunk is buffered every 100 um.

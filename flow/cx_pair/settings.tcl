@@ -18,8 +18,6 @@ set macro_halo 10.0
 set macro_gap 3.78                          ;# between macros 1 and 2, one row
 set pin_strip 30.0                          ;# along each pin edge, for the row register and update
 set junction_width 60.0                     ;# um of column beside the middle macros
-set pin_layers_vertical {Metal2 Metal4}
-set pin_layers_horizontal {Metal3}
 
 # PDN
 set rail_width 0.44
