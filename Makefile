@@ -102,6 +102,14 @@ frozen-pins: cx_pair_final ceroxylon_final
 	$(ROOT)/scripts/pins/write_pins_def.py --def build/flow/ceroxylon/final.def --source build/flow/ceroxylon/final.odb \
 	  --macro cx_pair --out flow/ceroxylon/pins_1.0.def
 
+# MUTANT PROOFS
+# Equivalence proofs of the mutants that survive the testbench, and their
+# controls, outside CI and the sign-off run. An undecided proof fails.
+# MUTANT_PROOFS_OPTIONS passes more options, for example --control-patch.
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(ROOT)/verif/mutant_proofs/run.sh --jobs 3 $(MUTANT_PROOFS_OPTIONS)
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command and the
 # project's own scripts, outside CI: hours. The scripts all run (-k) even

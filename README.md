@@ -116,8 +116,8 @@ Open (those of release 1.0 with their reasons in the release notes):
   220 that may stand (runs/release.rst); the kit's deck and sign-off pass;
 - eight surviving mutants, within the limits at both levels; each changes
   nothing at the ports in the modes and resets that the specification
-  allows, so no bench test was found for them (runs/mutants.rst, with
-  proofs run outside the repository).
+  allows, so no bench test was found for them; make mutant-proofs proves
+  all eight equivalent there (runs/mutants.rst).
 
 - neither level has spare cells for a metal-only ECO;
 - the partition flow times its ports against its own reference register
