@@ -41,16 +41,16 @@ cx_pair_eco: cx_pair_route
 	  env FLOW_EXTRACT_SOURCE=route $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/extract.tcl
 	@$(STAGE) eco $(CX_PAIR)/eco.odb $(CX_PAIR)/route.odb $(CX_PAIR)/route_slow.spef $(CX_PAIR)/route_fast.spef \
 	  $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/parasitics.tcl \
-	  $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
+	  $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/references.tcl $(CX_PAIR_FLOW)/references.tcl $(FLOW_ROOT)/flow/eco.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl
 	@$(STAGE) sizing $(CX_PAIR)/sized.odb $(CX_PAIR)/eco.odb $(CX_PAIR)/eco_slow.spef $(CX_PAIR)/eco_fast.spef \
 	  $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl $(FLOW_ROOT)/flow/parasitics.tcl \
-	  $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/sizing.tcl -- \
+	  $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/references.tcl $(CX_PAIR_FLOW)/references.tcl $(FLOW_ROOT)/flow/sizing.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/sizing.tcl
 
 cx_pair_final: cx_pair_eco
 	@$(STAGE) final $(CX_PAIR)/final.odb $(CX_PAIR)/sized.odb $(CX_PAIR_SDC) $(STAGE_TCL) $(CX_PAIR_BACKEND) \
-	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/references.tcl $(CX_PAIR_FLOW)/references.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
 	  $(CX_PAIR_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 
 # GDS AND PICTURE
@@ -70,7 +70,8 @@ cx_pair_gds: cx_pair_final
 # partition, its clock tree and extracted wires included.
 $(addprefix cx_pair_view_,$(CX_PAIR_CORNERS)): cx_pair_view_%: cx_pair_final
 	@$(STAGE) view_$* $(CX_PAIR)/views/cx_pair_$*.lib $(CX_PAIR)/final.odb $(CX_PAIR_SDC) \
-	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/view_derates.tcl $(FLOW_ROOT)/flow/views.tcl -- \
+	  $(STAGE_TCL) $(CX_PAIR_FLOW)/settings.tcl $(FLOW_ROOT)/flow/partition_lef.tcl $(FLOW_ROOT)/flow/view_derates.tcl $(FLOW_ROOT)/flow/view_slews.tcl \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/pin_buffers.tcl $(FLOW_ROOT)/flow/views.tcl -- \
 	  env FLOW_DESIGN=cx_pair FLOW_CORNERS=$* FLOW_VIEWS=1 \
 	  $(OPENROAD) $(FLOW_ROOT)/flow/views.tcl
 

@@ -6,20 +6,29 @@ source $root/flow/parasitics.tcl
 source $root/flow/upsize.tcl
 set started [clock seconds]
 
-read_db $work/route.odb
+# FLOW_ECO_SOURCE names the routed database, route.odb unless given.
+set source route
+if {[info exists ::env(FLOW_ECO_SOURCE)]} {
+  set source $::env(FLOW_ECO_SOURCE)
+}
+read_db $work/$source.odb
 source $root/flow/rc.tcl
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
+if {[info exists repair_references] && $repair_references} {
+  source $root/flow/$design/references.tcl
+  add_fast_references
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # ROUTED WIRES
-# The wires of route.odb are extracted in a session of their own, so that
-# this one keeps the router's patches.
-read_parasitics route
+# The routed wires are extracted in a session of their own, so that this
+# one keeps the router's patches.
+read_parasitics $source
 
 # Drivers whose nets are only partly extracted, as STA pins. Such a net
 # has a load that its wires do not reach. Cells named after a net of a
@@ -69,12 +78,13 @@ global_route -start_incremental
 # Nets that the repair changes are read on estimates, not extracted wires,
 # so it keeps a margin of 10%: the last partition ECO left four half-sum
 # nets up to 17% over the capacitance limit at sign-off.
+# The repair runs without the wire-length limit of the earlier stages, so
+# that only the slew and load of the extracted wires decide where a buffer
+# goes. With the limit it buffered long top nets by length, sized the new
+# buffers on estimated wires, and left the FIFO's read-pointer paths 2.53 ns
+# short until the sizing stage (44a10ca, run j).
 if {![info exists ::env(FLOW_ECO_DESIGN_RULES)] || $::env(FLOW_ECO_DESIGN_RULES)} {
-  set rule_options {-slew_margin 10 -cap_margin 10}
-  if {[info exists max_wire_length]} {
-    lappend rule_options -max_wire_length $max_wire_length
-  }
-  repair_design {*}$rule_options
+  repair_design -slew_margin 10 -cap_margin 10
   strengthen_trees $strong_trees $strong_tree_buffer
   upsize_rule_violators
 }

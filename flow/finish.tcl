@@ -13,6 +13,10 @@ read_db $work/$source.odb
 source $root/flow/rc.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
+if {[info exists repair_references] && $repair_references} {
+  source $root/flow/$design/references.tcl
+  add_fast_references
+}
 
 # CHECKS
 global_connect

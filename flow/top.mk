@@ -1,7 +1,7 @@
 # CEROXYLON BACK END
 # Read after flow.mk and backend.mk, whose variables it uses. The partition
 # enters by its views and its final GDS.
-CEROXYLON_BACKEND := $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/backend.tcl $(FLOW_ROOT)/flow/figures.tcl
+CEROXYLON_BACKEND := $(CEROXYLON_FLOW)/settings.tcl $(CEROXYLON_FLOW)/backend.tcl $(FLOW_ROOT)/flow/pin_buffers.tcl $(FLOW_ROOT)/flow/figures.tcl
 CEROXYLON_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(CX_PAIR_FLOW_VIEWS)/cx_pair.lef
 CEROXYLON_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(CX_PAIR)/final.gds
 
@@ -13,7 +13,7 @@ CEROXYLON_PARTITION_LATENCY ?= views
 
 ceroxylon_scan: ceroxylon_place
 	@$(STAGE) scan $(CEROXYLON)/scan.odb $(CEROXYLON)/place.odb $(CEROXYLON_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
-	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/scan.tcl -- \
+	  $(CEROXYLON_BACKEND) $(CEROXYLON_FLOW)/scan.tcl $(FLOW_ROOT)/flow/spares.tcl -- \
 	  $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/scan.tcl
 
 ceroxylon_cts: ceroxylon_scan
@@ -55,7 +55,7 @@ ceroxylon_eco: ceroxylon_route cx_pair_views
 	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/sizing.tcl
 	@$(STAGE) port_hold $(CEROXYLON)/port_hold.odb $(CEROXYLON)/sized.odb $(CEROXYLON)/sized_slow.spef $(CEROXYLON)/sized_fast.spef \
 	  $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/detailed_route.tcl \
-	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/upsize.tcl $(CEROXYLON_FLOW)/references.tcl $(CEROXYLON_FLOW)/port_hold.tcl -- \
+	  $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/upsize.tcl $(FLOW_ROOT)/flow/references.tcl $(CEROXYLON_FLOW)/references.tcl $(CEROXYLON_FLOW)/port_hold.tcl -- \
 	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/port_hold.tcl
 
 ceroxylon_final: ceroxylon_eco

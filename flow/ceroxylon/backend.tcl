@@ -6,6 +6,14 @@ set scan_domains {clk_eng 16 clk_sym 17 clk_reg 18}
 set scan_strip 30.0                         ;# um, height of one pass in the west end
 set scan_enable_buffer sg13g2_buf_8
 
+# SPARES
+# Clusters of up to eleven cells (flow/spares.tcl) on a 140 um grid, in the
+# rows outside each partition's halo and pin field.
+set spare_pitch 140                         ;# um
+set spare_keepout 20                        ;# um around each partition
+set spare_min_share 0.012
+set spare_clocks {clk_eng clk_sym clk_reg}
+
 # CLOCK TREE
 # The kit's Liberty limits every net to a fanout of 8, the clock too, so the
 # leaf clusters hold 8 sinks at most. The trunks cross the whole strip on
@@ -22,9 +30,7 @@ set cts_stage_delay 0.12                   ;# ns, one root buffer at the slow co
 # slew at sinks behind leaf wires of up to 1.47 mm.
 set clock_reach 150                         ;# um
 set clock_far_buffer sg13g2_buf_4
-# Every partition input is driven from beside its pin (cts.tcl, PARTITION
-# PIN DRIVERS): the clock pin carries about 0.2 pF, a data pin up to 0.03 pF.
-set partition_pin_driver {clock sg13g2_buf_16 data sg13g2_buf_4}
+source [file join [file dirname [info script]] .. pin_buffers.tcl]
 
 # Buffers on wires that cross a partition land over it, up to half its
 # height from the nearest free row.

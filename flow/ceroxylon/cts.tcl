@@ -296,6 +296,34 @@ foreach name $partition_instances {
   }
 }
 puts "partition pin drivers: [dict get $pin_drivers clock] clock, [dict get $pin_drivers data] data"
+
+# PARTITION PIN RECEIVERS
+# The partition's buf_1 output buffers drove up to 0.22 pF of top wire
+# (u_pair_b/rep_valid), whose delay and slew the views read off tables
+# sized for the constraints' 20 fF, and the boundary check found the views
+# up to 46 ps optimistic there and 83 ps pessimistic at the replica data.
+# Each output now ends on a receiver of its own beside the pin.
+set receiver_master [$db findMaster $partition_pin_receiver]
+set pin_receivers 0
+foreach name $partition_instances {
+  set partition_inst [$block findInst $name]
+  set box [$partition_inst getBBox]
+  foreach term [$partition_inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isOutputSignal] || [$term getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pin_name [[$term getMTerm] getName]
+    set receiver [odb::dbInst_create $block $receiver_master ${name}_[regsub -all {[][]} $pin_name _]_receiver]
+    set pin_net [odb::dbNet_create $block [$receiver getName]_net]
+    $term disconnect
+    $term connect $pin_net
+    [$receiver findITerm A] connect $pin_net
+    [$receiver findITerm X] connect $net
+    place_buffer $receiver {*}[pin_driver_place $box $term $receiver_master]
+    incr pin_receivers
+  }
+}
+puts "partition pin receivers: $pin_receivers"
 join_fences
 detailed_placement -max_displacement $legalise_distance
 
@@ -368,7 +396,8 @@ report_checks -scenes slow -path_delay max -from [get_cells $partition_instances
 report_checks -scenes fast -path_delay min -to [get_cells $partition_instances] -group_path_count 4 \
   -format full_clock_expanded -digits 3 >> $reports/cts_latency.rpt
 write_figures cts_tree [dict create clock_far_buffers $far_buffers clock_far_nets $far_nets \
-  partition_clock_drivers [dict get $pin_drivers clock] partition_data_drivers [dict get $pin_drivers data]]
+  partition_clock_drivers [dict get $pin_drivers clock] partition_data_drivers [dict get $pin_drivers data] \
+  partition_receivers $pin_receivers]
 
 # SYMBOL BUS
 # Every bit of the symbol bus runs from a stage register along the north

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $root/flow/$design/backend.tcl
 source $root/flow/figures.tcl
+source $root/flow/spares.tcl
 
 read_db $work/place.odb
 source $root/flow/rc.tcl
@@ -267,6 +268,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+set spares [add_spares $spare_pitch $spare_keepout $spare_min_share $spare_clocks $reports/spares.txt]
 global_connect
 join_fences
 detailed_placement -max_displacement $legalise_distance
@@ -281,4 +283,4 @@ set lengths {}
 dict for {chain order} $chain_orders {
   lappend lengths [llength $order]
 }
-write_figures scan [dict create scan_flops [llength $flops] scan_chain_lengths [join $lengths /]]
+write_figures scan [dict merge $spares [dict create scan_flops [llength $flops] scan_chain_lengths [join $lengths /]]]

@@ -31,6 +31,9 @@ set gate_balance_threshold 0.15              ;# ns, a gated tree's mid-spread ov
 set strong_trees {rst_eng_n scan_en}
 set strong_tree_buffer sg13g2_buf_4
 set hold_margin 0.05
+# From the ECO on, hold at the inputs is also repaired against sign-off's
+# fast-corner reference register (flow/references.tcl).
+set repair_references 1
 set buffer_chain_limit 3                    ;# rebuffer cells in a row that are taken out again
 
 # Setup read 1.0 ns worse on the global route's wires than on placement's
