@@ -10,7 +10,8 @@ include $(ROOT)/flow/flow.mk
 SIGNOFF := signoff run
 SIGNOFF_CORES := 8
 
-.PHONY: frozen-pins all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing boundary-agreement ir-sum timing-agreement utilisation signoff clean
+.PHONY: frozen-pins spare-pictures all ci lock sram-model bench-top bench-pair early model-test fourstate flow-ci check-scripts flat-timing boundary-agreement port-agreement ir-sum timing-agreement utilisation cx_pair_antenna_strict \
+  ceroxylon_antenna_strict signoff clean
 
 all: cx_pair_place
 
@@ -74,6 +75,11 @@ flat-timing:
 boundary-agreement:
 	$(ROOT)/scripts/flat_timing/boundary.sh
 
+# The slack at every port of the top to each clock, flat against the top's
+# Liberty of each mode: at most 20 ps apart, and no check missing.
+port-agreement:
+	$(ROOT)/scripts/flat_timing/ports.sh
+
 ir-sum:
 	$(ROOT)/scripts/ir_sum/ir_sum.py
 
@@ -102,6 +108,29 @@ frozen-pins: cx_pair_final ceroxylon_final
 	$(ROOT)/scripts/pins/write_pins_def.py --def build/flow/ceroxylon/final.def --source build/flow/ceroxylon/final.odb \
 	  --macro cx_pair --out flow/ceroxylon/pins_1.0.def
 
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with a diode counted only on the layers that reach
+# it (sign-off's closing notes, section ihp-sg13g2). A gate over a ratio of
+# 220 fails, and every gate over 200 is listed in build/antenna/LEVEL.
+ANTENNA_STRICT := $(ROOT)/scripts/antenna/strict.sh
+
+cx_pair_antenna_strict: cx_pair_gds
+	$(ANTENNA_STRICT) --gds $(CX_PAIR)/final.gds --top cx_pair --odb $(CX_PAIR)/final.odb \
+	  --threads $(SIGNOFF_CORES) --out build/antenna/cx_pair
+
+ceroxylon_antenna_strict: ceroxylon_gds
+	$(ANTENNA_STRICT) --gds $(CEROXYLON)/final.gds --top ceroxylon --odb $(CEROXYLON)/final.odb \
+	  --block cx_pair=$(CX_PAIR)/final.odb --threads $(SIGNOFF_CORES) --out build/antenna/ceroxylon
+
+# SPARE CELL PICTURES
+# The routed layout of each level with every spare cluster marked, from the
+# hand-off's spare cell lists.
+spare-pictures:
+	for level in cx_pair ceroxylon; do \
+	  $(KLAYOUT) -r $(ROOT)/flow/layout_picture.py -rd gds=build/flow/$$level/final.gds -rd layers=$(KIT)/sg13g2.lyp \
+	    -rd width=1200 -rd marks=build/handoff/$$level/$${level}_spares.csv -rd out=build/handoff/$${level}_spares.png || exit 1; \
+	done
+
 # MUTANT PROOFS
 # Equivalence proofs of the mutants that survive the testbench, and their
 # controls, outside CI and the sign-off run. An undecided proof fails.
@@ -117,7 +146,8 @@ mutant-proofs:
 signoff: cx_pair_gds cx_pair_views ceroxylon_gds $(SRAM_KIT_MODEL)
 	$(SIGNOFF) signoff/cx_pair.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/ceroxylon.toml -j $(SIGNOFF_CORES)
-	$(MAKE) -k utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing boundary-agreement ir-sum timing-agreement
+	$(MAKE) -k utilisation cx_pair_scan_flush ceroxylon_scan_flush fourstate check-scripts flat-timing boundary-agreement port-agreement ir-sum timing-agreement \
+	  cx_pair_antenna_strict ceroxylon_antenna_strict
 
 clean:
 	rm -rf build/flow build/signoff build/verif

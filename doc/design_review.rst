@@ -157,3 +157,60 @@ Second review
      - Closed by the same minimum width, which both clocks sample. Below
        it the behaviour is not specified and not tested.
      - none
+
+Review of the release 1.1 plan
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The top's Liberty came from the flow's constraints, so its slow view
+       had no setup arc at the scan data inputs, ``scan_en`` or
+       ``test_mode``, and one derate shift per pin was added to arcs of
+       all three clocks.
+     - high
+     - One Liberty per sign-off mode and corner, written from that mode's
+       constraints, with the derates per pin, related clock and check.
+     - ``make port-agreement`` on the 1.1 layouts: func passes at setup
+       and hold (within 14 ps), shift fails at the reset and scan ports
+       that run into the partitions (runs/closure.rst)
+   * - V2
+     - An unclocked spare flop leaves the constraint check unclean, and a
+       dont_touch spare flop stops the clock tree builder.
+     - high
+     - Spare gates tied and dont_touch, spare flops on their domain's
+       clock with data, reset and scan inputs tied and no dont_touch,
+       created after placement and before the tree; no structure entries.
+     - signoff ``constrained``, ``structure`` and ``clocks`` at both
+       levels on the 1.1 layouts; the spare flops stay off the chains
+   * - V3
+     - Partition signals stop at Metal5, so lifting a route cannot clear
+       the gates that the stricter antenna deck flags, and the kit's deck
+       passes them.
+     - medium
+     - A diode beside each flagged gate, joined on Metal1 or Metal2, from
+       the stricter deck's list in the flow (``antenna_strict`` stage).
+     - ``make cx_pair_antenna_strict`` and ``ceroxylon_antenna_strict``
+       (runs/antenna_strict.rst)
+   * - V4
+     - The top's pins were placed from a first placement pass, so added
+       cells moved them away from the pin order that the neighbours took.
+     - high
+     - Both levels place their pins from the committed pins and outline
+       of release 1.0 (``flow/frozen_pins.tcl``), held by sign-off's
+       ``[frozen]`` check.
+     - signoff ``frozen`` at both levels, 3 of 3 items
+   * - V5
+     - Two survivors' proofs were undecided, so a proof target inside
+       ``make signoff`` could never pass.
+     - medium
+     - The harnesses have their own target outside ``make signoff`` and CI,
+       which fails on an undecided proof and on an equivalent control.
+     - ``make mutant-proofs`` (runs/mutants.rst), all eight proved

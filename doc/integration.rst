@@ -428,18 +428,96 @@ View                               ``cx_pair``           ``ceroxylon``
 =================================  ====================  ===================
 GDS                                build                 build
 LEF, with antenna figures          repository            repository
-Liberty, slow, typical and fast    repository            repository
+Liberty, slow, typical and fast    repository            repository, per mode
 Netlist, physical and simulation   build                 build
 SPEF, slow, typical and fast       build                 build
 SDC, func and shift                repository            repository
 Pin order, north and south         \-                    repository
+Spare cells, with places           repository            repository
 =================================  ====================  ===================
+
+The top has one Liberty file for each sign-off mode and corner
+(``ceroxylon_func_slow.lib`` and so on), written from that mode's
+constraints, since the modes hold ``scan_en`` and ``test_mode`` at
+different values and time different ports. Its setup and hold values count
+from the clock pins and include the constraints' 5% derates. Each input,
+clock pins included, is modelled at the slew of ``sg13g2_buf_4`` driving
+it, and the buffer's own delay is left to the reader. On the reset pins the
+values leave out the block's clock latency, because the hand-off SDC bounds
+those pins with ``set_max_delay -ignore_clock_latency``, and they are valid
+only under those bounds. ``make port-agreement`` times every port of the
+top to each clock flat and through the top's Liberty of each mode (setup at
+the slow corner, hold at the fast one) and fails on a difference over
+20 ps or on a check that the Liberty lacks. Paths that run into the
+partitions (the scan ports and, in shift, ``rst_eng_n``) are modelled
+through the partition's own views and carry their error.
 
 The read-back links the top's netlist against the hand-off LEF and Liberty
 in a fresh session and fails on a pin dropped from the partition's LEF.
 The netlist against the GDS is sign-off's LVS at each level. The pin order
 of both neighbours is written from the top's layout, and a check holds it
 to the released LEF. The coefficient store is described in the memory map.
+
+Spare cells and metal-only ECOs
+===============================
+
+Both levels carry clusters of spare cells for a functional change after
+tape-out. Each cluster holds two ``sg13g2_inv_2``, one ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``, a
+``sg13g2_tielo`` and a ``sg13g2_tiehi``, and one ``sg13g2_sdfrbpq_1`` for
+each clock domain that has flops within one grid pitch of the cluster. The
+clusters sit on a square grid, each in the free row nearest its grid
+point, outside a keep-out around every macro, and are placed after the
+scan stage's repair and before the clock tree (``flow/spares.tcl``).
+
+==============================  ==============  ==============
+Figure                          ``cx_pair``     ``ceroxylon``
+==============================  ==============  ==============
+Grid pitch (um)                 130             140
+Keep-out around macros (um)     40              20
+Clusters                        66              77
+Cells                           594             744
+Spare flops                     66              130
+Area (um2)                      9,221           14,112
+Share of the final cell area    1.36%           4.16%
+Farthest nearest cluster (um)   128.5           140.0
+==============================  ==============  ==============
+
+The partition's keep-out covers the SRAMs' halo and the pin strips beside
+them, whose rows carry the macros' pin wiring. The top's rows lie only in
+its strips and the west end, and 150 um between clusters along 4.9 mm of
+strip takes 77 clusters, about three times the 1.5% of cell area that a
+denser design would spend. Two of the top's clusters have no clock domain
+in reach, hence no flop, and their unloaded ``tiehi`` cells are removed
+on the routed database (``flow/spare_ties.tcl``), so the top holds 744
+spare cells.
+
+Every gate input is tied to its cluster's ``tielo`` net, and the gates
+and tie cells are dont_touch, so no repair removes or resizes them. The
+spare flops are sinks of their domain's clock tree, with D, SCD and SCE on
+the ``tielo`` net and RESET_B on the ``tiehi`` net. They are on no scan
+chain and carry no dont_touch, which the clock tree builder does not
+accept on a sink. In the partition, each spare flop farther than 150 um
+from its leaf buffer is given a clock buffer of its own on the routed
+database (``flow/clock_reach.tcl``). ``handoff/LEVEL/LEVEL_spares.csv``
+lists every spare with its cell, lower-left corner and orientation, and
+for a flop the net of its clock pin.
+
+A metal-only ECO starts from the released final database:
+
+* the change is written as a netlist edit on that database, each new
+  function taken from the nearest cluster, with the inputs that it uses
+  moved off the tie net and its output joined to the new load
+* each touched net loses its wires (``odb::dbWire_destroy``), and an
+  incremental global route and a detailed route join the changed pins
+* the result is signed off with ``[frozen]`` started from the released
+  database, ``keep = ["base_layers", "pins", "outline"]``, and ``layers``
+  naming the metal and via layers that the change may touch
+
+In the partition only Metal1 to Metal5 and their vias may change, since
+TopMetal1 carries its straps and supply pins. At the top the signal layers
+reach TopMetal1, and TopMetal2 with its supply pins stays as released.
+``base_layers`` then holds every cell, diode and fill cell in its place.
 
 Still to do at chip level
 =========================
@@ -464,8 +542,7 @@ open. The chip team must:
 * feed VDD and VSS to the top's TopMetal2 pins and add the chip's own drop
   to the block's figures
 * time the macros' hold at -40 C with the margins above in mind
-* keep margin at the block's inputs when timing the chip against the top's
-  Liberty, whose setup and hold values there carry no OCV derate (the
-  partition's views inside the block do, since 1.0), or time the block flat
+* time the chip against the top's Liberty of each mode with the hand-off
+  SDC's bounds on the reset pins, or time the block flat
 * take the pin order of both neighbours from ``handoff/ceroxylon``, not from
   the bit order of the ports, which the pin placer does not keep

@@ -16,10 +16,6 @@ source $root/flow/rc.tcl
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $root/constraints/$design.sdc
-if {[info exists repair_references] && $repair_references} {
-  source $root/flow/$design/references.tcl
-  add_fast_references
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

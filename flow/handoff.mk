@@ -1,6 +1,7 @@
 # HAND-OFF
 # Read after flow.mk, backend.mk and top.mk, whose variables it uses. Every
-# view comes from a level's final layout, one corner or mode per session.
+# view comes from a level's final layout, one corner or mode per session,
+# or one of each for the top's Liberty.
 # LEF, Liberty, SDC and the pin order are copied into handoff/ of the
 # repository, with a manifest of every file. Netlists, GDS and SPEF stay
 # in build/handoff.
@@ -25,18 +26,34 @@ handoff: cx_pair_gds cx_pair_views ceroxylon_gds $(addprefix handoff_,$(HANDOFF_
 
 # VIEWS OF ONE LEVEL
 # The top's sessions read the partition's routed views, which the
-# partition's sessions copy.
+# partition's sessions copy. Each corner's session writes the SPEF, and the
+# partition's Liberty or the top's input slews. The top's Liberty is
+# written for each mode and corner in a session of its own, after any of
+# its files named without a mode are removed, so that no view of an
+# earlier hand-off reaches the manifest.
 $(addprefix handoff_,$(HANDOFF_LEVELS)): handoff_%: %_gds cx_pair_views
 	@$(STAGE) handoff_layout $(HANDOFF)/$*/$*.lef $(FLOW_ROOT)/build/flow/$*/final.odb $(FLOW_ROOT)/build/flow/$*/final.gds \
 	  $(CX_PAIR)/views/cx_pair.lef $(HANDOFF_TCL) $(FLOW_ROOT)/flow/$*/settings.tcl $(FLOW_ROOT)/flow/handoff/layout.tcl -- \
 	  env FLOW_DESIGN=$* HANDOFF_DIR=$(HANDOFF) $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff/layout.tcl
 	@for corner in $(CX_PAIR_CORNERS); do \
-	  $(STAGE) handoff_$$corner $(HANDOFF)/$*/$*_$$corner.lib $(FLOW_ROOT)/build/flow/$*/final.odb \
+	  $(STAGE) handoff_$$corner $(HANDOFF)/$*/$*_$$corner.spef $(FLOW_ROOT)/build/flow/$*/final.odb \
 	    $(CX_PAIR)/views/cx_pair_$$corner.lib $(FLOW_ROOT)/constraints/$*.sdc $(HANDOFF_TCL) \
 	    $(FLOW_ROOT)/flow/$*/settings.tcl $(FLOW_ROOT)/flow/handoff/corner.tcl -- \
 	    env FLOW_DESIGN=$* FLOW_CORNERS=$$corner FLOW_PARTITION_VIEWS=views HANDOFF_DIR=$(HANDOFF) \
 	    $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff/corner.tcl || exit 1; \
 	done
+	@if [ $* = ceroxylon ]; then \
+	  rm -f $(foreach corner,$(CX_PAIR_CORNERS),$(HANDOFF)/$*/$*_$(corner).lib $(HANDOFF)/$*/$*_$(corner).lib.sha256); \
+	  for corner in $(CX_PAIR_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	      $(STAGE) handoff_$${mode}_$$corner $(HANDOFF)/$*/$*_$${mode}_$$corner.lib $(FLOW_ROOT)/build/flow/$*/final.odb \
+	        $(HANDOFF)/$*/$*_$$corner.spef $(HANDOFF)/models/$*_$${corner}_slews.txt $(CX_PAIR)/views/cx_pair_$$corner.lib \
+	        $(FLOW_ROOT)/constraints/$*.sdc $(HANDOFF_TCL) $(FLOW_ROOT)/flow/$*/settings.tcl $(FLOW_ROOT)/flow/handoff/model.tcl -- \
+	        env FLOW_DESIGN=$* FLOW_CORNERS=$$corner FLOW_PARTITION_VIEWS=views SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) \
+	        $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff/model.tcl || exit 1; \
+	    done; \
+	  done; \
+	fi
 	@for mode in $(HANDOFF_MODES); do \
 	  $(STAGE) handoff_$$mode $(HANDOFF)/$*/$*_$$mode.sdc $(FLOW_ROOT)/build/flow/$*/final.odb \
 	    $(CX_PAIR)/views/cx_pair_slow.lib $(CX_PAIR)/views/cx_pair_fast.lib $(FLOW_ROOT)/constraints/$*.sdc $(HANDOFF_TCL) \

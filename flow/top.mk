@@ -59,9 +59,12 @@ ceroxylon_eco: ceroxylon_route cx_pair_views
 	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(CEROXYLON_FLOW)/port_hold.tcl
 
 ceroxylon_final: ceroxylon_eco
-	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/port_hold.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
+	@$(STAGE) spare_ties $(CEROXYLON)/spare_ties.odb $(CEROXYLON)/port_hold.odb $(STAGE_TCL) $(CEROXYLON_BACKEND) \
+	  $(FLOW_ROOT)/flow/spare_ties.tcl -- \
+	  env FLOW_PARTITION_VIEWS=views $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/spare_ties.tcl
+	@$(STAGE) final $(CEROXYLON)/final.odb $(CEROXYLON)/spare_ties.odb $(CEROXYLON_ROUTED_VIEWS) $(CEROXYLON_SDC) $(STAGE_TCL) \
 	  $(CEROXYLON_BACKEND) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/finish.tcl -- \
-	  env FLOW_PARTITION_VIEWS=views FLOW_FINAL_SOURCE=port_hold $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
+	  env FLOW_PARTITION_VIEWS=views FLOW_FINAL_SOURCE=spare_ties $(CEROXYLON_OPENROAD) $(FLOW_ROOT)/flow/finish.tcl
 
 # GDS AND PICTURE
 # The partition's own GDS replaces its abstract in the stream.

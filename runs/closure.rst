@@ -556,3 +556,112 @@ outputs above. The flow against sign-off is equal at the top at both
 corners but fast setup (+111 ps on 3.3 ns), the top's scan flush passes
 and fails on its cut link, and ``make handoff`` wrote the views again
 from this layout. These are the layouts that the README gives.
+
+Release 1.1 layouts
+-------------------
+
+Both levels were laid out again for release 1.1 from the committed flow:
+spare cells at both levels, the pins of both levels placed from release
+1.0's (``flow/frozen_pins.tcl``), a ``sg13g2_buf_4`` receiver beside every
+partition output at the top (924), partition views that take at each input
+the slew of the top's driver beside the pin (``flow/view_slews.tcl``), the
+stricter antenna deck's repair and a clock buffer for far spare flops in
+the partition, sign-off's fast-corner reference register in the
+partition's sizing and final stages, and the ECO's design-rule repair
+without the wire-length limit. The partition's constraints keep their
+load of 20 fF on every output and the ``sg13g2_buf_4`` driver on every
+input, which sign-off's locked limits also name for the clock pin.
+
+Partition pins against their views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-agreement`` on the sign-off outputs of the first 1.1 pass
+(the partition before its clock-reach and antenna stages, the top from
+its first pass) read::
+
+    setup slow inputs: 112 pins, flat less views from -0.053 to -0.009 ns
+    setup slow outputs: 908 pins, flat less views from +0.001 to +0.105 ns
+    FAIL setup slow: 301 of 1020 pins differ by more than 0.020 ns, most +0.105 ns at u_pair_d/rep_data[69]
+    hold fast inputs: 112 pins, flat less views from -0.000 to +0.017 ns
+    hold fast outputs: 908 pins, flat less views from -0.026 to +0.003 ns
+    FAIL hold fast: 4 of 1020 pins differ by more than 0.020 ns, most -0.026 ns at u_pair_d/rep_data[69]
+
+On the final 1.1 layouts (the sign-off runs below) it read the same,
+302 pins at setup and 4 at hold, most +0.105 ns and -0.026 ns at
+``u_pair_d/rep_data[69]``. The loads and slews that the top gives the
+partition's pins (``build/boundary/pin_loads.rpt``, slow corner): outputs
+0.053 to 0.060 pF at ``rep_valid``, ``coef_sat`` and ``ready``, 0.008 to
+0.124 pF at ``rep_data`` (the view's own pin capacitance included), and
+0.007 to 0.014 pF at ``scan_out``; input slews 0.068 to 0.085 ns at
+``clk_eng``, 0.129 to 0.136 ns at ``rst_eng_n`` and 0.035 to 0.133 ns
+at the data inputs. The constraints' 20 fF covers what the receivers
+themselves add, but not the view's output pin capacitance, which is the
+partition's own wire.
+
+We read the worst paths through ``u_pair_d/rep_data[69]`` and
+``u_pair_d/mu_next[2]`` at the slow corner in both sessions. Three causes
+account for the differences:
+
+* Clock pin load. The view gives ``clk_eng`` a lumped capacitance of
+  0.199 pF, which is the partition's clock wire from the pin to its root
+  buffer. Against the view the top's ``sg13g2_buf_16`` beside the pin
+  takes 0.256 ns and leaves 0.105 ns of slew. In flat timing the same
+  capacitance sits behind the wire's resistance, and the driver takes
+  0.218 ns with 0.070 ns of slew. The partition's clock therefore arrives
+  38 ps later against the views, which reads every output that much
+  pessimistic and every input that much optimistic. This is the whole
+  input class (flat less views down to -0.053 ns at ``mu_next[2]``,
+  where the driver takes 0.232 ns against the view and 0.197 ns flat at
+  the capture edge).
+* Output load. Each output pin of the view carries a capacitance (0.0158
+  pF at ``rep_data[69]``, up to 0.034 pF elsewhere), which the top adds to
+  its receiver and wire. The view's table then reads the partition's
+  ``sg13g2_buf_1`` output buffer at 0.025 pF where flat timing finds
+  0.013 pF on it, so the view's output slew is 0.161 ns against 0.099 ns
+  flat and the receiver takes 33 ps more. With the clock pin this gives
+  +0.105 ns at ``rep_data[69]``, and these outputs' hold misses by up to
+  26 ps.
+* Input slews. Before 1.1 the views saw a sharp edge at every input. The
+  driver slews now in the views (72 ps at ``clk_eng`` at the slow corner)
+  moved the clock-to-output arcs by up to 42 ps, which is what flat timing
+  finds. Before, that error ran against the clock pin's, and the two
+  partly cancelled, so the count of pins over 20 ps rose from 228 to 301.
+
+The receivers took the top's long wires off the partition's outputs (at
+``u_pair_b/rep_valid`` the partition's ``buf_1`` had driven 0.22 pF), so
+the remaining error lies in how the views model the partition's own
+pins. The next change, not made in this release for lack of time, is a
+buffer at the partition's clock pin and output buffers placed at their
+pins, so that each pin of the view carries one cell's pin and no wire;
+both need the partition to be placed again.
+
+Top ports against the top's Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's hand-off Liberty is now written for each sign-off mode and
+corner (``flow/handoff/model.tcl``). ``make port-agreement`` times every
+port of the top flat and through that Liberty, on the final 1.1 layouts::
+
+    PASS setup func slow: 152 checks within 0.020 ns, most +0.014 ns at reg_rdata[10] (output, clk_reg to clk_reg)
+    PASS hold func fast: 145 checks within 0.020 ns, most +0.010 ns at reg_addr[2] (input, clk_reg to clk_reg)
+    FAIL setup shift slow: 15 of 190 checks differ by more than 0.020 ns, most -0.915 ns at rst_eng_n (input, clk_eng to clk_eng)
+    FAIL hold shift fast: 1 of 183 checks differ by more than 0.020 ns, most -0.020 ns at scan_in[14] (input, clk_eng to clk_eng)
+
+The functional mode agrees within 14 ps. In shift, ``rst_eng_n`` and the
+scan inputs run into the partitions, whose own views carry the errors
+above, and at ``rst_eng_n`` the views leave the partition's clock latency
+out of the recovery value (-0.915 ns). The failing comparison on release
+1.0's views (every mode, with 19 setup checks missing at the scan inputs)
+was run in the previous session on its flow outputs and was not repeated
+here.
+
+Spare flops and the clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's first 1.1 sign-off run failed ``clocks``: 159 to 169 ps of
+slew at the typical corner (limit 150 ps) at five spare flops of the west
+band, which the tree builder had hung on a leaf of the register tree
+725 um away in the east column. The ``clock_reach`` stage now gives each
+spare flop farther than 150 um from its leaf buffer a buffer of its own
+on the routed database (28 buffers on 20 nets, 0 router violations,
+7.1 min), and the next run passed ``clocks``.

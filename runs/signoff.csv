@@ -11,19 +11,19 @@ ceroxylon,bench_writeback_deferred,0
 ceroxylon,bench_writeback_dropped,0
 ceroxylon,bench_writeback_rows,70976
 ceroxylon,bench_writeback_rows_due,70976
-ceroxylon,cell_area_um2,317700
+ceroxylon,cell_area_um2,338856
 ceroxylon,core_area_um2,5.95861e+06
 ceroxylon,die_area_um2,6.00722e+06
-ceroxylon,excepted_endpoints,2976
+ceroxylon,excepted_endpoints,2994
 ceroxylon,exceptions,18
-ceroxylon,hold_slack_ns,0.052396
+ceroxylon,hold_slack_ns,0.044605
 ceroxylon,max_delays_ns,55.272
 ceroxylon,period_ns,7.272
-ceroxylon,power_mw,399.737
-ceroxylon,setup_slack_ns,0.063268
+ceroxylon,power_mw,408.396
+ceroxylon,setup_slack_ns,0.132978
 ceroxylon,synth_cells,10055
-ceroxylon,timed_endpoints,13764
-ceroxylon,wire_length_um,1.60653e+06
+ceroxylon,timed_endpoints,13773
+ceroxylon,wire_length_um,1.573e+06
 ceroxylon,writeback_rows_missing,0
 cx_pair,bench_block_cycles,16
 cx_pair,bench_busy_cycles,16

@@ -27,12 +27,15 @@ set cts_gate_cluster_size 4                 ;# clock gates, which the builder ta
 set cts_gate_cluster_diameter 100           ;# um, so that no cluster spans both bands
 set cts_split_buffer sg13g2_buf_8
 set clock_fanout_limit 8
+set clock_reach 150                         ;# um, a spare flop from its clock buffer
+set clock_far_buffer sg13g2_buf_4
 set gate_balance_threshold 0.15              ;# ns, a gated tree's mid-spread over the register mean
 set strong_trees {rst_eng_n scan_en}
 set strong_tree_buffer sg13g2_buf_4
 set hold_margin 0.05
-# From the ECO on, hold at the inputs is also repaired against sign-off's
-# fast-corner reference register (flow/references.tcl).
+# The sizing stage also repairs hold at the inputs against sign-off's
+# fast-corner reference register (flow/references.tcl), and the final
+# stage reports against it.
 set repair_references 1
 set buffer_chain_limit 3                    ;# rebuffer cells in a row that are taken out again
 

@@ -35,15 +35,23 @@ if {$design eq "cx_pair"} {
     "which flow/views.tcl wrote [source_line $database]" \
     "corner $corner"]
 } else {
-  # The top's constraints drive every input from a buffer and, unlike the
-  # partition's, have no switch to leave it out (FLOW_VIEWS). The model
-  # would add that buffer to every input arc, so it is read as a no-op.
-  rename set_driving_cell {}
-  proc set_driving_cell {args} {}
+  # The top's models are written per mode by model.tcl. write_timing_model
+  # would add the constraints' input driver to every arc, and the chip that
+  # reads the model adds its own, so the models are written with the
+  # driver's slew at each input instead. The slews are taken here, where the
+  # driver is still set.
   read_constraints $root/constraints/$design.sdc
   read_parasitics $design
-  write_timing_model -library_name ${design}_$corner $liberty
-  write_header $liberty [header_lines [info script] $database \
-    "corner $corner, constraints/$design.sdc as the flow reads it, without input drivers," \
-    "wires from [file tail $spef]"]
+  set models $::env(HANDOFF_DIR)/models
+  file mkdir $models
+  set file [open $models/${design}_${corner}_slews.txt w]
+  puts $file "# input max_rise max_fall min_rise min_fall (ns), $corner corner, driver of constraints/$design.sdc"
+  foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
+    set line $port
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      append line [format " %.5f" [get_property [get_ports $port] $property]]
+    }
+    puts $file $line
+  }
+  close $file
 }

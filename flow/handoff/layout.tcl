@@ -44,6 +44,32 @@ if {$design eq "cx_pair"} {
   write_header $lef [header_lines [info script] $database "abstract by write_partition_lef of flow/partition_lef.tcl"]
 }
 
+# SPARE CELLS
+# Every spare with its place and orientation, and for a spare flop the net
+# of its clock pin, for a metal-only ECO.
+set spare_list $handoff/${design}_spares.csv
+set channel [open $spare_list w]
+puts $channel "instance,cell,x_um,y_um,orientation,clock_net"
+set spare_count 0
+foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]] {
+  lassign $inst name inst
+  if {![string match spare_* $name]} continue
+  set clock ""
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set clock [[$clock_pin getNet] getName]
+  }
+  lassign [$inst getLocation] x y
+  puts $channel [format "%s,%s,%.2f,%.2f,%s,%s" $name [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] $clock]
+  incr spare_count
+}
+close $channel
+if {!$spare_count} {
+  error "no spare cell in $database"
+}
+write_header $spare_list [header_lines [info script] $database "$spare_count spare cells, lower left corners in um"]
+
 # LAYOUT
 # The GDS is a byte copy of the streamed layout, so it carries no header.
 # The manifest names its source.

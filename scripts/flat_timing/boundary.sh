@@ -76,5 +76,6 @@ if [ $status -ne 0 ]; then
   fail "an sta session ended with an error (logs in $out)"
 fi
 
+scripts/flat_timing/pin_loads.py --tables "$out" > "$out/pin_loads.rpt" || fail "$(cat "$out/pin_loads.rpt")"
 scripts/flat_timing/boundary_compare.py --tables "$out" --limit "$limit" | tee "$out/boundary.rpt"
 exit "${PIPESTATUS[0]}"

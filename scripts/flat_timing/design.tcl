@@ -1,28 +1,17 @@
 # The top and its four partitions read for one corner, for flat timing
 # (flat_timing.tcl) and for the comparison at the partitions' pins
-# (boundary.tcl). With FLAT_PAIR_LIBERTY set, each partition is its timing
-# view instead of its netlist, as at the top's sign-off.
+# (boundary.tcl) and at the top's ports (ports.tcl). With FLAT_PAIR_LIBERTY
+# set, each partition is its timing view instead of its netlist, as at the
+# top's sign-off. FLAT_MODE names the sign-off mode (func by default).
 set corner $::env(FLAT_CORNER)
+set mode func
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
+  set mode $::env(FLAT_MODE)
+}
 set kit $::env(FLAT_KIT)
 set views [expr {[info exists ::env(FLAT_PAIR_LIBERTY)] && $::env(FLAT_PAIR_LIBERTY) ne ""}]
 
-# Warnings while the design and its constraints are read stop the run,
-# because each one is a name that matched nothing or a file read in part.
-proc without_warnings {label script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel #0 $script} message]
-  set log [sta::redirect_string_end]
-  puts -nonewline $log
-  if {$failed} {
-    puts "FAIL $label: $message"
-    exit 1
-  }
-  set warnings [regexp -all -inline -line {^(?:\[WARNING|Warning|Error).*$} $log]
-  if {[llength $warnings]} {
-    puts "FAIL $label gave [llength $warnings] warning(s), first: [lindex $warnings 0]"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] without_warnings.tcl]
 
 # LIBRARIES
 set voltage [dict get {slow 1p08V_125C fast 1p32V_m40C} $corner]
@@ -71,11 +60,11 @@ proc read_parasitics {} {
 without_warnings "reading the parasitics" read_parasitics
 
 # CONSTRAINTS
-# The functional mode of the top's SDC, with its port budgets taken from the
+# One mode of the top's SDC, with its port budgets taken from the
 # mean clock arrival of the built tree. At the top's sign-off each partition
 # is a macro, so its registers are left out of that mean here too while the
 # SDC is read.
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 set prefixes [lmap partition $partitions {string cat [get_full_name $partition] /*}]
 rename ::sta::all_registers ::sta::all_registers_flat

@@ -4,10 +4,13 @@ import csv
 import gzip
 import hashlib
 import os
+import re
 import shutil
 import sys
 
 LEVELS = ("cx_pair", "ceroxylon")
+MODES = ("func", "shift")
+CORNERS = ("slow", "typ", "fast")
 VIEWS = {".gds": "GDS", ".lef": "LEF", ".lib": "Liberty", ".v": "netlist", ".spef": "SPEF", ".sdc": "SDC",
          ".csv": "pin order"}
 COMMITTED = {".lef", ".lib", ".sdc", ".csv"}
@@ -29,7 +32,19 @@ def relative(path):
 
 def view_of(name):
     stem = name[:-3] if name.endswith(".gz") else name
+    if stem.endswith("_spares.csv"):
+        return "spare cells"
     return VIEWS.get(os.path.splitext(stem)[1])
+
+
+def mode_of(name):
+    match = re.search(r"_(" + "|".join(MODES) + r")[_.]", name)
+    return match.group(1) if match else ""
+
+
+def corner_of(name):
+    match = re.search(r"_(" + "|".join(CORNERS) + r")[_.]", name)
+    return match.group(1) if match else ""
 
 
 def main():
@@ -52,6 +67,16 @@ def main():
                 continue
             if not any(view_of(name) == view for name in names):
                 sys.exit(f"{built}: no {view} file")
+        if not any(view_of(name) == "spare cells" for name in names):
+            sys.exit(f"{built}: no spare cell list")
+
+        # The top's Liberty is written for each sign-off mode, the
+        # partition's once for all of them.
+        libraries = {name for name in names if view_of(name) == "Liberty"}
+        modes = MODES if level == "ceroxylon" else ("",)
+        expected = {"_".join(filter(None, (level, mode, corner))) + ".lib" for mode in modes for corner in CORNERS}
+        if libraries != expected:
+            sys.exit(f"{built}: Liberty files {', '.join(sorted(libraries))}, expected {', '.join(sorted(expected))}")
 
         # COMMITTED VIEWS
         # The repository folder of the level is written anew, so that no
@@ -82,9 +107,11 @@ def main():
         for source in arguments.source:
             stream.write(f"# source {relative(source)} sha256 {digest(source)}\n")
         table = csv.writer(stream, lineterminator="\n")
-        table.writerow(["file", "level", "view", "kept", "bytes", "sha256"])
+        table.writerow(["file", "level", "view", "mode", "corner", "kept", "bytes", "sha256"])
         for path, level, view, where in rows:
-            table.writerow([relative(path), level, view, where, os.path.getsize(path), digest(path)])
+            name = os.path.basename(path)
+            table.writerow([relative(path), level, view, mode_of(name), corner_of(name), where,
+                            os.path.getsize(path), digest(path)])
     print(f"manifest: {len(rows)} files in {relative(manifest)}, "
           f"{sum(1 for row in rows if row[3] == 'repository')} of them in {arguments.repo}")
 

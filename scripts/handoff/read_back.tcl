@@ -132,14 +132,17 @@ foreach bterm [$block getBTerms] {
 }
 set signal_pins [dict filter [lef_pins $top] script {name direction} {expr {$direction ne "supply"}}]
 compare_pins pins:ceroxylon:netlist $signal_pins $ports "the netlist"
-foreach corner $corners {
-  read_liberty -corner $corner [view ceroxylon ceroxylon_$corner.lib]
-  set cell [get_lib_cells -quiet ceroxylon_$corner/ceroxylon]
-  if {![llength $cell]} {
-    judge 0 pins:ceroxylon:$corner "no cell ceroxylon in ceroxylon_$corner.lib"
-    continue
+foreach mode {func shift} {
+  foreach corner $corners {
+    set library ceroxylon_${mode}_$corner
+    read_liberty -corner $corner [view ceroxylon $library.lib]
+    set cell [get_lib_cells -quiet $library/ceroxylon]
+    if {![llength $cell]} {
+      judge 0 pins:ceroxylon:$mode:$corner "no cell ceroxylon in $library.lib"
+      continue
+    }
+    compare_pins pins:ceroxylon:$mode:$corner [lef_pins $top] [liberty_pins $cell] "the Liberty"
   }
-  compare_pins pins:ceroxylon:$corner [lef_pins $top] [liberty_pins $cell] "the Liberty"
 }
 
 # CONNECTIONS
