@@ -37,15 +37,15 @@ cx_pair,bench_writeback_deferred,0
 cx_pair,bench_writeback_dropped,0
 cx_pair,bench_writeback_rows,70976
 cx_pair,bench_writeback_rows_due,70976
-cx_pair,cell_area_um2,666621
+cx_pair,cell_area_um2,677900
 cx_pair,core_area_um2,1.25318e+06
 cx_pair,die_area_um2,1.26616e+06
 cx_pair,excepted_endpoints,0
 cx_pair,exceptions,2
-cx_pair,hold_slack_ns,0.021063
+cx_pair,hold_slack_ns,0.017155
 cx_pair,period_ns,7.272
-cx_pair,power_mw,94.8046
-cx_pair,setup_slack_ns,0.053673
+cx_pair,power_mw,96.6639
+cx_pair,setup_slack_ns,0.06445
 cx_pair,synth_cells,36004
 cx_pair,timed_endpoints,22266
-cx_pair,wire_length_um,2.44036e+06
+cx_pair,wire_length_um,2.50383e+06

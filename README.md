@@ -23,57 +23,57 @@ hand-off contents and the open items. Since 1.0, main has rebuilt the top
 with a driver beside each partition pin and the partition's views with the
 derates (44a10ca, 6c58940); no release has been made of that.
 
-Release 1.1 is in preparation. So far main holds both levels' pins and
-outline to release 1.0's by sign-off's frozen check (8e89c20, b1b6f28) and
-writes the GDS and the hand-off SPEF without time stamps (71bd84a). The
-other items listed under Status below are still open, so the figures
-below are still those of main's layouts at d7eb3d9, which a fresh `make`
-on another machine rebuilt from the committed files with both final
-databases byte for byte the same (partition sha256 b5e9b766..., top
-8d6b1909...).
+Release 1.1 is in preparation and not declared. Main (b021083 and the
+commit that carries this README) holds both levels laid out again for it:
+spare cells at both levels, pins placed from release 1.0's, a receiver
+beside every partition output at the top, the stricter antenna deck's
+repair in the partition flow, the top's Liberty per sign-off mode, and
+the mutant proofs in the repository. The figures marked 1.1 below come
+from `signoff run` on these layouts in this build (top with `--record`);
+the rest are still those of d7eb3d9. `make boundary-agreement`, and so
+`make signoff`, still fail (Status).
 
 ## Targets and results
 
-Both levels are signed off on main's layouts: the partition as the flow
-built it at b99074c (unchanged since, and the layout of release 1.0), and
-the top as the flow rebuilt it at 6c58940, with a driver beside every
-partition pin, hold delay cells kept ahead of those drivers, and against
-partition views that carry the derates (`make cx_pair_views
-ceroxylon_gds`). `signoff run --record` ended
-SIGNOFF PASS at `cx_pair` and at `ceroxylon` on them (records in
-runs/closure.rst), and flat timing across both levels passes at both
-corners. Where release 1.0 differs, its figure follows in brackets
-(runs/release.rst). The RTL is frozen at e371a59. Setup is at the slow
-corner with 5% OCV and 3% uncertainty, hold at the fast corner. Figures
-are from those runs unless the last column names another.
+Main's layouts are those of the 1.1 flow (b021083), built in this session
+and not yet signed off as a release: the top's `signoff run --record`
+passed every check but `levels`, and the partition's last whole run every
+check but `record` (Status). Figures marked 1.1 come from those runs and
+the scripts after them; the others are still those of the d7eb3d9
+layouts, whose records are in runs/closure.rst, or of release 1.0 where
+named (runs/release.rst). The RTL is frozen at e371a59. Setup is at the
+slow corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Engine clock | 137.5 MHz (7.272 ns), slow corner | partition +0.054 ns, top +0.063 ns [+0.226] | signoff slack |
-| Hold | 50 ps uncertainty, fast corner | partition +0.021 ns, top +0.052 ns [+0.059] | signoff slack |
+| Engine clock | 137.5 MHz (7.272 ns), slow corner | 1.1: partition +0.064 ns, top +0.133 ns (1.0: +0.054, +0.226) | signoff slack |
+| Hold | 50 ps uncertainty, fast corner | 1.1: partition +0.017 ns, top +0.045 ns (1.0: +0.021, +0.059) | signoff slack |
 | Flat timing across levels | met at both corners | setup +0.030 ns slow, hold +0.052 ns fast [+0.052, +0.041] | `make flat-timing` |
-| Partition pins, views against flat | within 20 ps at every partition pin, setup and hold | hold within 18 ps at all 112 inputs [139 ps]; the check, which also judges setup and the outputs, fails on one output by 0.4 ps at hold and on 228 pins at setup, up to 83 ps [335] (runs/closure.rst) | `make boundary-agreement` |
+| Partition pins, views against flat | within 20 ps at every partition pin, setup and hold | 1.1: fails on 302 pins at setup (views up to 105 ps pessimistic at outputs, 53 ps optimistic at inputs) and 4 at hold (26 ps); causes in runs/closure.rst | `make boundary-agreement` |
 | Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold equal at the top [6 ps], 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
 | Throughput | one block per 16 engine cycles | 16 | bench `back_to_back` |
 | Replica latency | exactly 52 symbol periods | 52 (every replica) | bench `workload` |
 | Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact; 70,976 rows due, 70,976 written on time, 0 deferred, 0 dropped | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
 | Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check, signoff macros |
-| Cells | 17,000 a partition, 9,000 top | 43,316 a partition and 16,929 top placed [16,553] (36,004 and 9,371 at synthesis) | final stages |
+| Cells | 17,000 a partition, 9,000 top | 1.1: 43,950 a partition and 17,614 top placed, spares included (36,004 and 9,371 at synthesis) | final stages |
 | Outline | 4:1 at 52%, fixed at RTL freeze | die 4,875 x 1,232 um (6,007,217 um2, goal 5,894,033 to 6,010,000) | signoff goals |
 | Utilisation | 52% at synthesis | 52.9% at synthesis, 63.7% with the trees; partition bands 61.5 to 64.6% | utilisation script |
 | Channels | at most 30 um | 20.16 um | top floorplan |
 | Port skew | 0.5 ns at functional port registers (1.2 ns in shift) | partition 0.461 ns; top 0.296 ns [0.306] in function, 0.568 ns [0.497] in shift | signoff clocks |
-| Clock slew | 150 ps, typical corner | partition 110.8 ps, top 122.0 ps [120.5] | signoff clocks |
+| Clock slew | 150 ps, typical corner | 1.1: every clock pin within the limit at both levels (partition passed after its clock-reach stage) | signoff clocks |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 over at both levels; worst 277.5 fF partition, 288.6 fF top [284.5] | signoff electrical |
 | Global and detailed route | no overflow, clean | overflow 0 and 0 router violations at both levels | route, ECO, sizing and port-hold stages |
-| Antennas | kit rules | 0 nets at both levels | signoff antenna |
+| Antennas | kit rules; the stricter deck over 220 fails | 0 nets at both levels; stricter deck 1.1: partition none from 200 up, top 4 shapes at most 202.5 | signoff antenna, `make cx_pair_antenna_strict ceroxylon_antenna_strict` |
 | Static IR drop | under 3% (1.5% + 1.4%) | partition VDD 0.880%, VSS 0.118%; top VDD 0.106%, VSS 0.098% [0.133%, 0.126%]; together VDD 0.986%, VSS 0.216% [1.013%, 0.244%] | signoff ir, `make ir-sum` |
-| Power | workload of the sustained run | partition 94.8 mW; top 399.7 mW [398.8], typical corner | signoff power |
+| Power | workload of the sustained run | 1.1: partition 96.7 mW, top 408.4 mW, typical corner | signoff power |
 | DRC and LVS | clean | clean at both levels | signoff drc, lvs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (two points excluded) | signoff coverage |
 | Mutants | 85% of all, 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | signoff mutants |
 | Scan | full scan, every chain shifts | 19 chains flush through both routed netlists, and fail on a cut link | scan-flush script |
+| Spare cells | about 1.5% of cell area, clusters at most 150 um apart | 1.1: partition 66 clusters, 594 cells, 1.36%; top 77 clusters, 744 cells, 4.16% (its rows lie only in 4.9 mm strips); nearest cluster at most 128.5 and 140.0 um | scan stage figures, doc/integration.rst |
+| Top ports against the top's Liberty | within 20 ps per mode | 1.1: func within 14 ps at setup and hold; shift fails at `rst_eng_n` (-0.915 ns) and 15 scan ports | `make port-agreement` |
+| Pins and outline | release 1.0's at both levels | 1.1: signoff frozen 3 of 3 items at both levels | signoff frozen |
 | Hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, memory map | built from main's layouts and read back (`make handoff`); doc/memory_map.rst | runs/handoff.rst |
 
 ## Status
@@ -85,50 +85,46 @@ Closed:
 - RTL freeze at e371a59 and the outline that 52% gives;
 - bench, coverage and mutants at both levels, the model's convergence test
   and the four-state check, all in CI;
-- both levels' layouts at SIGNOFF PASS (every check of `signoff run`,
-  `levels` included), flat timing at both corners and the IR sum;
-- full scan at both levels and its flush through both routed netlists;
-- the hand-off views of both levels, read back, with the pin order of both
-  neighbours (handoff/, runs/handoff.rst);
+- full scan at both levels and its flush through both routed netlists
+  (release 1.0's layouts);
 - release 1.0: `make signoff` from a clean checkout of 7e9133a reproduced
   every figure of 1.0, and `signoff run --release` passed at both levels
-  (SIGNOFF PASS, 29 and 31 checks; runs/release.rst).
+  (runs/release.rst).
 
-Open (those of release 1.0 with their reasons in the release notes):
+Closed for 1.1 on main's layouts (b021083):
 
-- at the partitions' pins the top's timing against the views and flat
-  timing agree within 18 ps for hold at every input on main's layouts
-  (0.139 ns in release 1.0), but `make boundary-agreement`, which judges
-  every pin at setup and hold against 20 ps, still fails: by 0.4 ps at
-  one output at hold, and at 228 pins at setup, up to 83 ps at outputs
-  that drive long top wires from the partition's `buf_1` output buffers
-  and 55 ps at inputs (runs/closure.rst). `make signoff` therefore fails
-  after its other scripts have run. Flat timing passes at both corners;
-- the top's own hand-off Liberty holds its input setup and hold values
-  without the constraints' derates, which `write_timing_model` leaves
-  out (the partition's views carry them since 1.0, not release 1.0's);
-- the ECO stage's design-rule repair sizes its long-wire buffers on
-  estimated wires: on main's top it left the FIFO's read-pointer paths
-  2.53 ns short of setup, which the sizing stage then recovered
-  (runs/closure.rst);
-- under the stricter antenna deck of sign-off's closing notes, 8 gate
-  shapes inside the partition reach ratios of 237.9 to 250.0, over the
-  220 that may stand (runs/release.rst); the kit's deck and sign-off pass;
-- eight surviving mutants, within the limits at both levels; each changes
-  nothing at the ports in the modes and resets that the specification
-  allows, so no bench test was found for them; make mutant-proofs proves
-  all eight equivalent there (runs/mutants.rst).
+- spare cells at both levels (doc/integration.rst, section Spare cells
+  and metal-only ECOs), listed with their places in handoff/;
+- both levels' pins and outline placed from and held to release 1.0's
+  (signoff frozen 3 of 3 at each level);
+- the stricter antenna deck inside the partition flow and in `make
+  signoff` at both levels (runs/antenna_strict.rst);
+- the eight surviving mutants proved equivalent by `make mutant-proofs`,
+  which fails on an undecided proof (runs/mutants.rst);
+- GDS and SPEF writes that repeat to the byte;
+- sign-off's fast-corner reference register in the partition's sizing and
+  final stages, and the ECO's design-rule repair without the wire-length
+  limit.
 
-- neither level has spare cells for a metal-only ECO;
-- the partition flow times its ports against its own reference register
-  at the fast corner, not sign-off's, and the fast-corner setup gaps
-  between flow and sign-off (-39 and +141 ps in release 1.0) are not
-  explained.
+Open:
 
-Closed since release 1.0 for 1.1: the frozen pins and outline at both
-levels (`signoff run --only frozen` PASS, 3 of 3 items at each level, on
-main's layouts), and GDS and SPEF writes that repeat to the byte (two
-streams of the partition agree).
+- `make boundary-agreement` fails at 302 partition pins at setup and 4 at
+  hold. The causes are in the views' model of the partition's own pins:
+  the clock pin's 0.199 pF lumped where flat timing sees it behind the
+  wire's resistance (38 ps), and the output pins' capacitance (up to 33
+  ps more at the receiver). The cure, a buffer at the clock pin and output
+  buffers at their pins inside the partition, needs the partition placed
+  again (runs/closure.rst). `make signoff` therefore fails;
+- `make port-agreement` fails in shift at `rst_eng_n` and the scan ports,
+  which run into the partitions' views; func passes;
+- the partition's last full sign-off run failed only `record` (a wire
+  length 2.6% over release 1.0's), and its `--record` run was started in
+  this build; the top's `--record` run failed only `levels`, which reads
+  that partition run's verdict;
+- the fast-corner setup gaps between flow and sign-off were not looked at
+  again, and the scan flush was not run on the 1.1 netlists;
+- release 1.1 itself: a clean-checkout `make signoff`, `signoff run
+  --release` at both levels and release notes.
 
 `signoff/pending` is empty.
 
@@ -161,10 +157,12 @@ layouts (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
 mode, the pin order of both neighbours) with a manifest, and reads them
 back. Both take hours and run outside CI.
 `make frozen-pins` writes each level's die, rows, macros and pins from its
-final layout into `flow/LEVEL/pins_1.0.def`, which sign-off's frozen check
-compares every later layout with. It was run on layouts whose pins and
-outline are release 1.0's, and is not run again unless those change on
-purpose.
+final layout into `flow/LEVEL/pins_1.0.def`, which both floorplans place
+their pins from and sign-off's frozen check compares every later layout
+with. It was run on layouts whose pins and outline are release 1.0's, and
+is not run again unless those change on purpose. `make mutant-proofs`
+runs the surviving mutants' equivalence proofs, and `make spare-pictures`
+draws each level's routed layout with its spare clusters marked.
 
 | Folder | Contents |
 | --- | --- |
