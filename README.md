@@ -29,19 +29,21 @@ spare cells at both levels, pins placed from release 1.0's, a receiver
 beside every partition output at the top, the stricter antenna deck's
 repair in the partition flow, the top's Liberty per sign-off mode, and
 the mutant proofs in the repository. The figures marked 1.1 below come
-from `signoff run` on these layouts in this build (top with `--record`);
+from `signoff run --record` on these layouts in this build (partition
+SIGNOFF PASS, top every check but `levels`);
 the rest are still those of d7eb3d9. `make boundary-agreement`, and so
 `make signoff`, still fail (Status).
 
 ## Targets and results
 
 Main's layouts are those of the 1.1 flow (b021083), built in this session
-and not yet signed off as a release: the top's `signoff run --record`
-passed every check but `levels`, and the partition's last whole run every
-check but `record` (Status). Figures marked 1.1 come from those runs and
+and not yet signed off as a release: the partition's `signoff run
+--record` ended SIGNOFF PASS, and the top's passed every check but
+`levels` (Status). Figures marked 1.1 come from those runs and
 the scripts after them; the others are still those of the d7eb3d9
 layouts, whose records are in runs/closure.rst, or of release 1.0 where
-named (runs/release.rst). The RTL is frozen at e371a59. Setup is at the
+named (runs/release.rst), and figures in brackets are release 1.0's. The
+RTL is frozen at e371a59. Setup is at the
 slow corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 
 | Target | Specification | Measured | Run |
@@ -117,10 +119,10 @@ Open:
   again (runs/closure.rst). `make signoff` therefore fails;
 - `make port-agreement` fails in shift at `rst_eng_n` and the scan ports,
   which run into the partitions' views; func passes;
-- the partition's last full sign-off run failed only `record` (a wire
-  length 2.6% over release 1.0's), and its `--record` run was started in
-  this build; the top's `--record` run failed only `levels`, which reads
-  that partition run's verdict;
+- sign-off of the top: its `--record` run on b021083 passed every check
+  but `levels`, which read the verdict of a partition run that had failed
+  only `record` (a wire length 2.6% over release 1.0's). The partition's
+  `--record` run then ended SIGNOFF PASS (29 checks);
 - the fast-corner setup gaps between flow and sign-off were not looked at
   again, and the scan flush was not run on the 1.1 netlists;
 - release 1.1 itself: a clean-checkout `make signoff`, `signoff run
