@@ -36,7 +36,7 @@ the rest are still those of d7eb3d9. `make boundary-agreement`, and so
 
 ## Targets and results
 
-Main's layouts are those of the 1.1 flow (b021083), built in this session
+Main's layouts are those of the 1.1 flow (b021083), built from the committed flow
 and not yet signed off as a release: the partition's `signoff run
 --record` ended SIGNOFF PASS, and the top's passed every check but
 `levels` (Status). Figures marked 1.1 come from those runs and
