@@ -586,7 +586,7 @@ its first pass) read::
     hold fast outputs: 908 pins, flat less views from -0.026 to +0.003 ns
     FAIL hold fast: 4 of 1020 pins differ by more than 0.020 ns, most -0.026 ns at u_pair_d/rep_data[69]
 
-On the final 1.1 layouts (the sign-off runs below) it read the same,
+On the final 1.1 layouts (the sign-off runs at the end of this record) it read the same,
 302 pins at setup and 4 at hold, most +0.105 ns and -0.026 ns at
 ``u_pair_d/rep_data[69]``. The loads and slews that the top gives the
 partition's pins (``build/boundary/pin_loads.rpt``, slow corner): outputs
@@ -665,3 +665,31 @@ band, which the tree builder had hung on a leaf of the register tree
 spare flop farther than 150 um from its leaf buffer a buffer of its own
 on the routed database (28 buffers on 20 nets, 0 router violations,
 7.1 min), and the next run passed ``clocks``.
+
+Sign-off of the 1.1 layouts (b021083)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===================  ===================
+Figure                      ``cx_pair``          ``ceroxylon``
+==========================  ===================  ===================
+Verdict                     SIGNOFF PASS, 29     SIGNOFF PASS, 32
+                            checks (--record)    checks
+Setup, slow (ns)            +0.064               +0.133
+Hold, fast (ns)             +0.017               +0.045
+Power, typical (mW)         96.7                 408.4
+Cell area (um2)             677,900              338,856
+Stricter antenna deck       none from 200 up     4 shapes, at most
+                                                 202.5
+==========================  ===================  ===================
+
+The top's ``--record`` run before it failed only ``levels``, because it
+read the verdict of a partition run that had failed ``record`` (wire
+length 2.6% over release 1.0's); the partition's ``--record`` run then
+passed, and the top's next run with it. ``make flat-timing`` on these
+outputs::
+
+    PASS setup slow: worst slack 0.0648 ns, TNS 0.0000 ns (report build/flat_timing/slow.rpt)
+    PASS hold fast: worst slack 0.0406 ns, TNS 0.0000 ns (report build/flat_timing/fast.rpt)
+
+Not run on these layouts: ``make timing-agreement``, the scan flush, the
+IR sum and ``signoff run --release``.

@@ -107,3 +107,99 @@ the two were not compared.
                                            -1.3434   data arrival time
     -------------------------------------------------------------------------------------
                                             0.0172   slack (MET)
+
+Top, setup, slow corner
+=======================
+
+From the top's sign-off run that ended SIGNOFF PASS (32 checks).
+
+::
+
+    Startpoint: u_reset/u_reg_in_engine/q[1]$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by clk_eng)
+    Endpoint: u_reg_file/mu_next[4]$_DFFE_PN0P_
+              (rising edge-triggered flip-flop clocked by clk_eng)
+    Path Group: clk_eng
+    Path Type: max
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk_eng (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   11.5196    0.0445    0.0156    0.0156 ^ clk_eng (in)
+         2  192.9166    0.1622    0.1872    0.2028 ^ clk_eng_root/X (sg13g2_buf_8)
+         1    9.4168    0.0361    0.2183    0.4211 ^ clk_eng_north_delay_0/X (sg13g2_buf_8)
+         1   11.3610    0.0305    0.1053    0.5264 ^ clk_eng_north_delay_1/X (sg13g2_buf_8)
+         2   20.1469    0.0364    0.1075    0.6339 ^ clk_eng_north_root/X (sg13g2_buf_8)
+         5   51.1559    0.1132    0.5260    2.8395 ^ clock_far_33/X (sg13g2_buf_4)
+                        0.1132    0.0015    2.8409 ^ u_reset/u_reg_in_engine/q[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         2   23.4246    0.1661    0.4637    3.3046 ^ u_reset/u_reg_in_engine/q[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         3   80.0398    0.3996    0.4170    3.7216 v u_reset/_2_/Y (sg13g2_nand2_2)
+         2    9.2469    0.1995    0.2740    3.9956 ^ u_reg_file/_1373_/Y (sg13g2_nor2b_1)
+         2   14.0032    0.2856    0.2219    4.2175 v u_reg_file/_1375_/Y (sg13g2_nand2_1)
+         2   10.2887    0.1923    0.2417    4.4592 ^ u_reg_file/_1376_/Y (sg13g2_nor2_1)
+         2  193.4454    0.9451    0.8106    5.2698 v u_reg_file/_1377_/Y (sg13g2_nand2_2)
+         5   91.1160    0.4744    0.6941    5.9639 ^ u_reg_file/_1379_/Y (sg13g2_inv_2)
+         6  120.0659    0.7602    0.7866    6.7505 ^ u_reg_file/place4191/X (sg13g2_buf_1)
+         1    4.1848    0.3202    0.3291    7.0796 v u_reg_file/_1708_/Y (sg13g2_nand3_1)
+         2   99.4668    0.1483    0.3349    7.4146 v u_reg_file/rebuffer6094/X (sg13g2_buf_4)
+         6  107.3759    0.5553    0.5752    7.9897 v u_reg_file/place4186/X (sg13g2_buf_1)
+         5   79.4049    0.4149    0.5584    8.5482 v u_reg_file/place4185/X (sg13g2_buf_1)
+         1    9.4050    0.2057    0.2139    8.7621 ^ u_reg_file/_1735_/Y (sg13g2_nand2_1)
+         1    8.5172    0.1793    0.1710    8.9332 v u_reg_file/_1736_/Y (sg13g2_o21ai_1)
+                        0.1793    0.0006    8.9338 v u_reg_file/mu_next[4]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                            8.9338   data arrival time
+                                  7.2720    7.2720   clock clk_eng (rise edge)
+                                  0.0000    7.2720   clock source latency
+         1   11.5196    0.0445    0.0141    7.2861 ^ clk_eng (in)
+         2  192.9166    0.1622    0.1694    7.4555 ^ clk_eng_root/X (sg13g2_buf_8)
+         2   50.4733    0.0640    0.2513    7.7068 ^ clk_eng_south_root/X (sg13g2_buf_8)
+         2   19.7334    0.0809    0.5040    9.1748 ^ clock_far_65/X (sg13g2_buf_4)
+         1    9.1466    0.0761    0.1726    9.3474 ^ u_reg_file/u_settings_gate/u_cell/GCLK (sg13g2_slgcp_1)
+                        0.0393    0.0005    9.6547 ^ u_reg_file/mu_next[4]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2182    9.4365   clock uncertainty
+                                  0.0193    9.4558   clock reconvergence pessimism
+                                 -0.3890    9.0667   library setup time
+                                            9.0667   data required time
+    -------------------------------------------------------------------------------------
+                                            9.0667   data required time
+                                           -8.9338   data arrival time
+    -------------------------------------------------------------------------------------
+                                            0.1330   slack (MET)
+
+Top, hold, fast corner
+======================
+
+::
+
+    Startpoint: g_pair[0].u_settings/q[6]$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by clk_eng)
+    Endpoint: g_pair[0].u_settings/q[2]$_DFF_PN0_
+              (rising edge-triggered flip-flop clocked by clk_eng)
+    Path Group: clk_eng
+    Path Type: min
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk_eng (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   11.9990    0.0189    0.0063    0.0063 ^ clk_eng (in)
+         2  157.4732    0.0529    0.0544    0.0607 ^ clk_eng_root/X (sg13g2_buf_8)
+         2   45.5535    0.0272    0.1306    0.1913 ^ clk_eng_south_root/X (sg13g2_buf_8)
+                        0.0220    0.0003    0.8599 ^ g_pair[0].u_settings/q[6]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         2   20.0481    0.0546    0.1536    1.0135 v g_pair[0].u_settings/q[6]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+                        0.0546    0.0010    1.0145 v g_pair[0].u_settings/q[2]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+                                            1.0145   data arrival time
+                                  0.0000    0.0000   clock clk_eng (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   11.9990    0.0189    0.0070    0.0070 ^ clk_eng (in)
+         2  157.4732    0.0529    0.0601    0.0671 ^ clk_eng_root/X (sg13g2_buf_8)
+         2   45.5535    0.0272    0.1443    0.2114 ^ clk_eng_south_root/X (sg13g2_buf_8)
+                        0.0291    0.0017    1.0799 ^ g_pair[0].u_settings/q[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0500    1.1299   clock uncertainty
+                                 -0.0618    1.0680   clock reconvergence pessimism
+                                 -0.0982    0.9699   library hold time
+                                            0.9699   data required time
+    -------------------------------------------------------------------------------------
+                                            0.9699   data required time
+                                           -1.0145   data arrival time
+    -------------------------------------------------------------------------------------
+                                            0.0446   slack (MET)

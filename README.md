@@ -29,17 +29,16 @@ spare cells at both levels, pins placed from release 1.0's, a receiver
 beside every partition output at the top, the stricter antenna deck's
 repair in the partition flow, the top's Liberty per sign-off mode, and
 the mutant proofs in the repository. The figures marked 1.1 below come
-from `signoff run --record` on these layouts in this build (partition
-SIGNOFF PASS, top every check but `levels`);
+from `signoff run` on these layouts (both SIGNOFF PASS);
 the rest are still those of d7eb3d9. `make boundary-agreement`, and so
 `make signoff`, still fail (Status).
 
 ## Targets and results
 
 Main's layouts are those of the 1.1 flow (b021083), built from the committed flow
-and not yet signed off as a release: the partition's `signoff run
---record` ended SIGNOFF PASS, and the top's passed every check but
-`levels` (Status). Figures marked 1.1 come from those runs and
+and not yet released: the partition's `signoff run --record` ended
+SIGNOFF PASS (29 checks), and so did the top's run after it (32 checks,
+`levels` and `record` included). Figures marked 1.1 come from those runs and
 the scripts after them; the others are still those of the d7eb3d9
 layouts, whose records are in runs/closure.rst, or of release 1.0 where
 named (runs/release.rst), and figures in brackets are release 1.0's. The
@@ -50,7 +49,7 @@ slow corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 | --- | --- | --- | --- |
 | Engine clock | 137.5 MHz (7.272 ns), slow corner | 1.1: partition +0.064 ns, top +0.133 ns (1.0: +0.054, +0.226) | signoff slack |
 | Hold | 50 ps uncertainty, fast corner | 1.1: partition +0.017 ns, top +0.045 ns (1.0: +0.021, +0.059) | signoff slack |
-| Flat timing across levels | met at both corners | setup +0.030 ns slow, hold +0.052 ns fast [+0.052, +0.041] | `make flat-timing` |
+| Flat timing across levels | met at both corners | 1.1: setup +0.065 ns slow, hold +0.041 ns fast [+0.052, +0.041] | `make flat-timing` |
 | Partition pins, views against flat | within 20 ps at every partition pin, setup and hold | 1.1: fails on 302 pins at setup (views up to 105 ps pessimistic at outputs, 53 ps optimistic at inputs) and 4 at hold (26 ps); causes in runs/closure.rst | `make boundary-agreement` |
 | Flow against sign-off | within 10 ps | slow setup and hold equal at both levels; fast hold equal at the top [6 ps], 31 ps apart in the partition at one input port (runs/closure.rst) | `make timing-agreement` |
 | Throughput | one block per 16 engine cycles | 16 | bench `back_to_back` |
@@ -101,6 +100,9 @@ Closed for 1.1 on main's layouts (b021083):
   (signoff frozen 3 of 3 at each level);
 - the stricter antenna deck inside the partition flow and in `make
   signoff` at both levels (runs/antenna_strict.rst);
+- sign-off of both levels on these layouts: SIGNOFF PASS, partition 29
+  checks (`--record`), top 32 checks, with flat timing passing at both
+  corners (setup +0.065 ns, hold +0.041 ns);
 - the eight surviving mutants proved equivalent by `make mutant-proofs`,
   which fails on an undecided proof (runs/mutants.rst);
 - GDS and SPEF writes that repeat to the byte;
@@ -119,10 +121,6 @@ Open:
   again (runs/closure.rst). `make signoff` therefore fails;
 - `make port-agreement` fails in shift at `rst_eng_n` and the scan ports,
   which run into the partitions' views; func passes;
-- sign-off of the top: its `--record` run on b021083 passed every check
-  but `levels`, which read the verdict of a partition run that had failed
-  only `record` (a wire length 2.6% over release 1.0's). The partition's
-  `--record` run then ended SIGNOFF PASS (29 checks);
 - the fast-corner setup gaps between flow and sign-off were not looked at
   again, and the scan flush was not run on the 1.1 netlists;
 - release 1.1 itself: a clean-checkout `make signoff`, `signoff run
