@@ -111,8 +111,10 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -to [get_ports {scan_out[*]}]  ;# flow only: scan data moves in shift alone, at 40 ns
 }
 
-# scan_en is timed against clk_eng, the domain of most of its registers.
-# The crossing bounds below cover its paths into the other two domains.
+# Sign-off holds scan_en and test_mode by case analysis, and the flow holds
+# test_mode. With scan_en's setup false-pathed above and no hold check
+# across the crossings below, the flow times scan_en for hold alone, into
+# the clk_eng registers.
 set budget [expr {0.4 * [dict get $periods clk_eng]}]
 set_input_delay {*}$engine -max $budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$engine -min 0.0 [get_ports {scan_en test_mode}]

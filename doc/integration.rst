@@ -48,17 +48,16 @@ Clocks
 The hold uncertainty is 50 ps on every clock. The three clocks are
 asynchronous to each other in both modes, and every crossing ends in a
 two-stage synchronizer or is held by a handshake. No phase relation is
-needed between them, but two frequency relations are:
+needed between them. ``clk_eng`` runs from the ``clk_sym`` frequency to
+137.5 MHz, and ``clk_reg`` from 21 to 25 MHz. Sign-off times ``clk_eng`` at
+137.5 MHz and ``clk_reg`` at 25 MHz.
 
-* ``clk_eng`` must not be slower than ``clk_sym``, because a block of 16
-  symbols needs 16 engine cycles (interface specification, section Block
-  timing).
-* ``clk_reg`` must not be slowed much below 25 MHz. When ``rst_eng_n``
+* The lower bound of ``clk_eng`` holds because a block of 16 symbols needs
+  16 engine cycles (interface specification, section Block timing).
+* The lower bound of ``clk_reg`` holds the reset margin. When ``rst_eng_n``
   falls, the register side blocks within three ``clk_reg`` periods, and it
-  must do so before the engine enters reset 22 engine cycles after the pin
-  (120 ns against 160 ns at the nominal clocks). Below about 20 MHz that
-  margin is gone, and the engine's delay (``DELAY`` of its
-  ``cx_reset_sync``) would have to grow.
+  must do so before the engine enters reset 22 engine cycles after the pin:
+  143 ns at 21 MHz against 160 ns at 137.5 MHz.
 
 ``clk_reg`` is the host's own clock at the port, or its phase. The port
 samples ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` directly in
@@ -105,8 +104,10 @@ Register port, Register map and Where requests meet. The port is a
 four-phase request and acknowledge on ``clk_reg`` with a 10-bit address and
 16-bit data. The host holds address, direction and data with ``reg_req``
 until ``reg_ack`` is high, and takes ``reg_rdata`` while ``reg_ack`` is
-high. It must allow for an acknowledge well beyond the usual four
-``clk_reg`` periods while the engine is in reset or clearing its store.
+high. The acknowledge normally rises on the 3rd ``clk_reg`` edge after the
+access starts (interface specification, section Register port), and the host
+must allow for one much later while the engine is in reset or clearing its
+store.
 ``reg_ack`` and ``reg_rdata`` come straight from flops in ``cx_reg_port``.
 
 Equalizer
@@ -172,7 +173,7 @@ from the clock pin.
      -
    * - ``scan_en``, ``test_mode``
      - tester, west
-     - 40% of the ``clk_eng`` period
+     - not timed, changed only with all clocks stopped (see Scan)
      -
 
 The inside figure is the period less the outside budget and the setup
@@ -295,10 +296,12 @@ sets the shift time, 2,471 cycles or 98.8 us a load at 25 MHz.
      - functional paths, clock gates open, resets straight from the pins
 
 Sign-off times ``func`` and ``shift``. Capture has no mode of its own, since
-it runs the functional paths, which ``func`` times at full speed. The
-macros are not on any chain. Scan shift can write rows 0 to 15 of the
-coefficient store (see the memory map), so the block must get an engine
-reset with ``test_mode`` low after any scan test and before functional use.
+it runs the functional paths, which ``func`` times at full speed.
+``scan_en`` and ``test_mode`` change only while all three clocks are
+stopped, so no mode times them. The macros are not on any chain. Scan shift
+can write rows 0 to 15 of the coefficient store (see the memory map), so the
+block must get an engine reset with ``test_mode`` low after any scan test
+and before functional use.
 
 Power and IR drop
 =================
@@ -529,8 +532,8 @@ open. The chip team must:
 
 * balance each neighbor's clock to the block's mean arrivals above, or
   re-derive the port budgets
-* keep ``clk_eng`` at or above ``clk_sym`` and ``clk_reg`` near 25 MHz, and
-  feed ``clk_reg`` from the host's own clock
+* keep ``clk_eng`` and ``clk_reg`` within the ranges under Clocks, and feed
+  ``clk_reg`` from the host's own clock
 * run the clocks through every reset, hold each pin for its minimum width
   and follow the power-on order above
 * measure L for its receive path and write ERR_DELAY and CTRL after every

@@ -155,8 +155,9 @@ Replicas
 --------
 
 The replica of symbol n leaves the output register on the edge that samples
-symbol n+52: ``replica_x`` sampled by the equalizer at that edge (plus the
-output budget) belongs to symbol n. Replicas are 14-bit two's complement.
+symbol n+52: ``replica_x`` holds the replica of symbol n from that edge until
+the next one, on which the equalizer samples it. Replicas are 14-bit two's
+complement.
 They are zero:
 
 * during the symbol side's reset and for symbols 0 to 51 after it (no block
@@ -178,10 +179,14 @@ Late blocks
 
 A block is late when its replicas were not written into the ping-pong
 buffer and seen by the symbol side before its first replica is due. That
-happens only when the engine dropped or lost the block (after a reset, or
-when the engine clock is too slow). A late block's 16 replicas are output as
-zero. Its late event sets the pair's STATUS.LATE bit and increments
-LATE_COUNT, provided that the engine is up when the event reaches it.
+happens only when the engine dropped or lost the block after a reset. A late
+block's 16 replicas are output as zero. Its late event sets the pair's
+STATUS.LATE bit and increments LATE_COUNT, provided that the engine is up
+when the event reaches it (section Resets).
+
+A ``clk_eng`` slower than ``clk_sym`` is outside the interface. Blocks are
+then lost, a replica can carry an earlier block's value, and DROPPED and
+LATE_COUNT are not exact until an engine reset with the clock back in range.
 
 Register port
 =============
@@ -199,8 +204,10 @@ The port is a four-phase request and acknowledge in ``clk_reg``:
    block does not start it until the engine has dropped its own acknowledge
    of the previous access, so an old acknowledge never answers a new request.
 
-An access takes about four ``clk_reg`` periods from ``reg_req`` to
-``reg_ack``. ``reg_ack`` never rises while the engine is in reset or clearing
+With the engine up, an access starts on the first ``clk_reg`` edge that
+samples ``reg_req`` high, but not before the 3rd edge after the previous
+``reg_ack`` rose. ``reg_ack`` rises on the 3rd edge after the start.
+``reg_ack`` never rises while the engine is in reset or clearing
 its store, nor while the register side is in reset. Once it has risen, it
 stays high until ``reg_req`` falls, even through an engine reset, and no
 request is passed to the engine meanwhile.
@@ -283,18 +290,28 @@ of every clock that receives from its domain: 32 ns for ``rst_sym_n``
 (``clk_sym``, ``clk_eng``), and 160 ns for ``rst_eng_n`` and ``rst_reg_n``
 (``clk_reg``). A shorter pulse is outside the interface. The block then
 leaves every domain in a known state after the next full-width reset, but
-the blocks and errors in flight during the pulse are undefined.
+the blocks and errors in flight during the pulse are undefined. Between two
+pulses a pin stays high for at least two periods of its own clock.
 
 ===============  ====================================  ==========================================
 Reset            During                                After release
 ===============  ====================================  ==========================================
 ``rst_sym_n``    Replicas go to zero 6 ``clk_sym``     The symbol side leaves reset on the 7th
-                 edges after the pin falls. The        ``clk_sym`` edge after the pin rises;
-                 engine drops the words and the        that edge samples symbol 0 of block 0.
-                 block in collection; blocks that      Replicas are zero until symbol 52. The
-                 it had started are processed but      engine keeps its coefficients and its
-                 their replicas are not sent. Error    history, and block 0 continues that
-                 hold registers clear.                 history.
+                 edges after the pin falls. The        ``clk_sym`` edge after the pin rises; that
+                 engine drops the words and the block  edge samples symbol 0 of block 0. Replicas
+                 in collection; blocks that it had     are zero until symbol 52. The engine keeps
+                 started are processed but their       its coefficients and its history, and
+                 replicas are not sent. A block is     block 0 continues that history.
+                 processed when the pin falls 12 or
+                 more engine cycles after the
+                 ``clk_sym`` edge that writes its
+                 last symbol into the FIFO (the edge
+                 after the one that samples it). It
+                 is not processed when the pin falls
+                 more than 4 engine cycles before
+                 that edge. Between the two, either
+                 can happen. Error hold registers
+                 clear.
 ``rst_eng_n``    The engine enters reset 22 engine     The engine leaves reset after 22 cycles,
                  cycles after the pin falls. Blocks    clears its store (16 cycles) and is then
                  in flight and in collection are       up. The symbol side resumes writing words
@@ -302,10 +319,14 @@ Reset            During                                After release
                  (zero). Registers return to their     first block whose first word is written
                  reset values, coefficients and        after that is the first one processed;
                  history to zero.                      earlier symbols count as zero.
-``rst_reg_n``    ``reg_ack`` and ``reg_rdata`` go      The register side leaves reset on the 4th
-                 low 3 ``clk_reg`` edges after the     ``clk_reg`` edge after the pin rises. A
-                 pin falls. The engine drops a         request held high is then carried out and
-                 request that it had not answered.     acknowledged on the 7th edge after the rise.
+``rst_reg_n``    ``reg_ack`` and ``reg_rdata`` go low  The register side leaves reset on the 4th
+                 3 ``clk_reg`` edges after the pin     ``clk_reg`` edge after the pin rises. A
+                 falls. The engine drops a request     request held high is then carried out and
+                 that it had not answered. The host    acknowledged on the 7th edge after the
+                 may drop ``reg_req`` once the pin is  rise.
+                 low. ``reg_ack`` can still rise on
+                 the 1st or 2nd edge, whatever
+                 ``reg_req`` does.
 ===============  ====================================  ==========================================
 
 After an engine reset the symbol side resumes on the edge on which it first
@@ -316,9 +337,11 @@ is released before the engine is up at power-on, DROPPED and LATE_COUNT
 hold counts after bring-up, so the host clears them, or releases
 ``rst_sym_n`` last.
 
-The host must write CTRL and ERR_DELAY again after an engine reset. Late
-blocks that fall due while the engine is in reset are not counted in
-STATUS.LATE or LATE_COUNT. Those that fall due after it is up are.
+The host must write CTRL and ERR_DELAY again after an engine reset. A late
+block whose read start falls more than 6 engine cycles before the engine is
+up (40 engine cycles after ``rst_eng_n`` rises) is not counted in
+STATUS.LATE or LATE_COUNT. One whose read start falls 2 or more cycles after
+it is up is counted. Between the two, it may or may not be counted.
 
 Writeback in the sustained run
 ==============================

@@ -261,7 +261,8 @@ partition's own pair comes first.
 Symbol n is written into the FIFO on the edge after the one that samples
 it. The word holds the four symbols (pair a in bits 2:0), the block-last flag
 in bit 12 and the block number's low bit in bit 13. A word that finds the
-FIFO full is lost, and its block is then incomplete.
+FIFO full is lost, which happens only when ``clk_eng`` is slower than
+``clk_sym``.
 
 The block sequencer at the engine side counts the words of each block. A
 block is complete when C consecutive words with the same block bit arrived
@@ -269,11 +270,11 @@ after the engine came up. When the block-last word of a complete block is
 at the head of the FIFO, the sequencer pops it and issues a start, provided
 that the previous start was at least 16 cycles earlier. Otherwise the word
 waits in the FIFO for the cycle or two that are missing, so that
-synchronizer jitter never drops a block. An incomplete block, such as the
-partial first block after an engine reset, is dropped and counted in
-DROPPED. A block that was being collected when the engine saw the symbol
-side go down is discarded without counting. The start travels with the bus,
-one cycle behind the block's last word.
+synchronizer jitter never drops a block. An incomplete block whose
+block-last word arrives, such as the partial first block after an engine
+reset, is dropped and counted in DROPPED. A block that was being collected
+when the engine saw the symbol side go down is discarded without counting.
+The start travels with the bus, one cycle behind the block's last word.
 
 The bus has a centre stage, then two registers to partitions b and c and
 three to partitions a and d. The settings from the register file (step
@@ -310,8 +311,8 @@ late event is counted in the engine's STATUS and LATE_COUNT registers. The
 first three blocks after the symbol side leaves reset have no predecessor and
 send zero without a late event. A read that has started is sent whole. A read
 start that falls while the symbol side sees the engine down sends zeros and
-gives a late event. Blocks that the engine finishes while it sees the symbol
-side down are not written.
+gives a late event, except for those first three blocks. Blocks that the
+engine finishes while it sees the symbol side down are not written.
 
 Budget
 ------

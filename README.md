@@ -57,7 +57,7 @@ slow corner with 5% OCV and 3% uncertainty, hold at the fast corner.
 | Sustained run | bit-exact, no writeback dropped or deferred | 1,108 blocks bit-exact; 70,976 rows due, 70,976 written on time, 0 deferred, 0 dropped | bench `workload` |
 | Adaptation | coefficients converge | misalignment 1.0 to 0.027, error 19.3 to 0.85 | model test |
 | Memory | at most 20 macros, no withdrawn shape | 16 `RM_IHPSG13_2P_64x32_c2`; none in either netlist | withdrawn-macro check, signoff macros |
-| Cells | 17,000 a partition, 9,000 top | 1.1: 43,950 a partition and 17,614 top placed, spares included (36,004 and 9,371 at synthesis) | final stages |
+| Cells | 17,000 a partition, 9,000 top | 1.1: 43,950 a partition and 17,614 top placed, spares included; 36,004 and 10,055 at synthesis, both in sign-off's count of the synthesized netlist | final stages; signoff `synth_cells` (runs/signoff.csv) |
 | Outline | 4:1 at 52%, fixed at RTL freeze | die 4,875 x 1,232 um (6,007,217 um2, goal 5,894,033 to 6,010,000) | signoff goals |
 | Utilisation | 52% at synthesis | 52.9% at synthesis, 63.7% with the trees; partition bands 61.5 to 64.6% | utilisation script |
 | Channels | at most 30 um | 20.16 um | top floorplan |
